@@ -16,6 +16,7 @@
     "rtl/edge_setup_unit.sv",
     "rtl/evaluator.sv",
     "rtl/front_pipeline.sv",
+    "rtl/issue_cycles.sv",
     "rtl/offset_crossing.sv",
     "rtl/output_stage.sv",
     "rtl/patch_input.sv",

@@ -167,8 +167,10 @@ reason has ended.
 * ``bist_mode`` is high
 * the core has left reset and the viewport offset has not yet arrived from the APB domain
 * a FIRST point waits in the input register for its slot to be loaded
-* no credit of the vertex queue is free, which follows from ``triangle_ready`` low or from triangles that need more
-  edges than the edge setup units give in one cycle
+* the issue cycles already accepted and not yet taken by edge setup reach the queue's limit, which follows from
+  ``triangle_ready`` low or from triangles that need more edges than the edge setup units give in one cycle. Each
+  point is counted at its transfer as the cycles that its triangle needs in the worst case, so the latency bound
+  holds for any topology.
 
 ``patch_ready`` is low only for the reasons below, with the same allowance of one cycle.
 
@@ -176,6 +178,8 @@ reason has ended.
 * ``bist_mode`` is high
 * a FIRST point reads the patch table, for one cycle
 * the descriptor held in the patch input register is for a slot that is still loaded
+* a descriptor was transferred at the previous edge, so descriptors are taken at most every second cycle. A
+  patch has at least three points, so this never limits the point rate.
 
 Point format
 ------------
@@ -561,7 +565,8 @@ Registers and crossings
   the old y. When both must change together, they are written while no FIRST point is sent.
 * During a test, BIST_CTRL reads busy set, done and fail clear and the current tag, and BIST_DONE and BIST_FAIL read
   zero. A start fails with ``apb_slverr``.
-* A start while ``bist_mode`` is low fails with ``apb_slverr`` and starts nothing.
+* A start while ``bist_mode`` is low fails with ``apb_slverr`` and starts nothing. The APB side sees ``bist_mode``
+  through a synchronizer, so a start is written at least four ``apb_clk`` cycles after ``bist_mode`` has changed.
 * A start during a core reset, or just before one, is kept. The test starts once the core leaves reset with
   ``bist_mode`` high, and busy stays set until it completes. If ``bist_mode`` is low by then, busy is cleared and done
   stays clear.

@@ -53,7 +53,7 @@ module apb_registers (
   assign done_selected = apb_addr == BIST_DONE_ADDRESS;
   assign fail_selected = apb_addr == BIST_FAIL_ADDRESS;
 
-  // errors: unmapped address, write to a read-only register, start outside bist mode
+  // errors: unmapped address, write to a read-only register, start outside bist mode or while busy
   assign start = control_selected && apb_wdata[0];
   always_comb begin
     error = !(id_selected || offset_x_selected || offset_y_selected || control_selected || done_selected || fail_selected);
@@ -61,6 +61,9 @@ module apb_registers (
       error = 1'b1;
     end
     if (apb_write && start && !bist_mode_seen) begin
+      error = 1'b1;
+    end
+    if (apb_write && start && bist_busy) begin
       error = 1'b1;
     end
   end
