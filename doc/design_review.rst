@@ -6,7 +6,8 @@ step by step and shows a fault by a concrete failing case. The plan was fixed, a
 specification* describes the fixed design. The changed plan was then reviewed in the same way, and the second table
 holds those cases.
 
-Coverage marked planned has not been run yet.
+Bench runs named in the tables pass at commit 9552c14, and the placed timing is that of commit 54c0901. Coverage marked
+not run yet is open.
 
 First review
 ------------
@@ -29,14 +30,14 @@ First review
        Two corner sets, each with its offset, are selected by the generation. The valid bits are cleared when a
        FIRST point reaches L2.
      - reuse run, back-to-back factor-1 and factor-16 patches on the same domain grid with different corners
-       (planned)
+      
    * - R2
      - high
      - A patch start detected from a change of slot. When the next patch reuses the slot, or the first patch after
        reset uses slot 0, the valid bits are not cleared and the corners not reloaded, so all vertices of the new
        patch is taken from the old one.
      - A patch starts on the FIRST flag of the topology code.
-     - patch_order run, consecutive patches in one slot and a first patch in slot 0 after reset (planned)
+     - patch_order run, consecutive patches in one slot and a first patch in slot 0 after reset
    * - R3
      - high
      - The descriptor for slot 7 and the first point of slot 7 arrive in the same cycle. The table read wins the single
@@ -47,7 +48,7 @@ First review
        ``point_ready`` low. The latency counts from the descriptor's transfer, and *Tessellator back end interface*,
        section Requests that meet, states the order.
      - patch_order run, descriptor and FIRST point together, point before descriptor, and descriptors interleaved
-       with points at full rate (planned)
+       with points at full rate
    * - R4
      - medium
      - Miss P writes its record at the edge at which point Q, five points later with another key of the same set,
@@ -55,8 +56,9 @@ First review
        check misses because P's entry has retired.
      - Entries retire at the write in W1. The L1 read address is compared with the W1 write address of the same bank,
        and the record being written is forwarded into L2.
-     - reuse run, two keys of one set at the write distance and a repeated key at the retirement distance, with an
-       assertion that no read and write of one bank address meet (planned)
+     - reuse run, two keys of one set at the write distance and a repeated key at the retirement distance. The
+       macro models return unknown data for a read of the address written at the same edge, so a missing forward
+       shows as a wrong vertex. The bench cannot see inside the block, so there is no assertion on the bank pins.
    * - R5
      - high
      - An APB reset alone after an odd number of offset writes leaves a toggle pair out of step, so the core's offset
@@ -66,7 +68,7 @@ First review
        returns to idle without an event while either reset is asserted. The offset is sent again when the core
        leaves reset.
      - reset_core and reset_apb runs, each reset alone in mid-traffic after odd and even numbers of writes and after
-       a BIST test, with an access in the first cycle after the reset ends (planned)
+       a BIST test, with an access in the first cycle after the reset ends
    * - R6
      - high
      - ``reset_n`` falls 100 ps before an edge at which ``point_valid`` and the registered ``point_ready`` are high. An
@@ -76,22 +78,22 @@ First review
        with the logic behind it. ``bist_mode`` may change only while ``reset_n`` is low, and the interface states
        the outcome otherwise.
      - reset_phase run, core reset asserted at each phase of a transfer, with an assertion that no transfer
-       completes while the logic behind the port is in reset (planned)
+       completes while the logic behind the port is in reset
    * - R7
      - medium
      - A second BIST start followed by a poll in the next access reads the first test's done and pass. A start
        written with ``bist_mode`` low is dropped and leaves the old status in place.
      - A start clears the APB status and sets busy, and a done is taken only with the start's tag. A start with
        ``bist_mode`` low returns ``apb_slverr``.
-     - bist run, two tests back to back with polling, and apb run, a start in func mode (planned)
+     - bist run, two tests back to back with polling, and apb run, a start in func mode
    * - R8
      - high
      - ``triangle_ready`` registered at the pins. A triangle taken at edge E is seen by the output register only at
        E + 1, so it is sent twice, or the port runs at half rate.
      - ``triangle_ready`` drives the clock-gate enables of the output and skid registers directly, within its 538 ps,
        and a registered copy stalls the pipeline behind them.
-     - mixed run with random ``triangle_ready`` (planned), and placed timing at SS of the ``triangle_ready`` paths
-       (planned)
+     - mixed run with random ``triangle_ready``, and placed timing at SS (54c0901, ideal clocks: no path from
+       ``triangle_ready`` among the worst)
    * - R9
      - medium
      - About 3,100 macro inputs need 50 ps of hold at every corner. At FF a scan flop and the collar mux give about
@@ -100,7 +102,7 @@ First review
      - The write masks are tied high, which removes 1,280 inputs. Hold delay goes only on the launch side of the
        collar mux, and 3,000 hold cells are budgeted.
      - first clock-tree run, recording the hold cell count (not run yet), and the collar logic-level check on the
-       final netlist (planned)
+       final netlist (not written yet)
    * - R10
      - medium
      - The macros' Liberty is typical only. Scaled like the kit's cells (1.40 to 1.47 from TT to SS), the macro clock
@@ -109,14 +111,15 @@ First review
      - Macro delays are derated late by the kit's TT-to-SS ratio at SS and early by its TT-to-FF ratio at FF, never by
        less than 10%, and the figures are marked as estimates. The record write has its own stage, W1, beside the
        banks.
-     - placed timing at SS with those derates (planned)
+     - placed timing at SS with those derates (54c0901: func SS WNS +1.1 ps, an estimate on typical-only macro
+       views)
    * - R11
      - medium
      - ``C = xa*yb - xb*ya`` as one tree over two stages takes about 1,070 ps of Liberty delay, 1,540 ps at the kit's
        ratio for multipliers, against about 1,470 ps available. Closing it would need SLVT near or over the 35% limit.
      - Three stages, D1 to D3, with radix-4 Booth recoding allowed. LVT is the base, SLVT is used only by repair, and
        a script holds its share to 35%.
-     - placed timing at SS (planned), and the SLVT share script (not written yet)
+     - placed timing at SS (54c0901: met with no SLVT cells), and the SLVT share script (not written yet)
    * - R12
      - medium
      - The plan claimed one triangle per clock and 1.5 new edges per triangle. At one point per cycle a factor-16
@@ -124,7 +127,7 @@ First review
        triangle, so one unit gives 0.63.
      - The figures are corrected, and the workload's measurement is defined over a factor-16 stream with a point
        offered every cycle and ``triangle_ready`` high. The bar stays at 0.98, with 0.992 expected.
-     - workload run, ``FIGURE triangles_per_cycle`` (planned)
+     - workload run, ``FIGURE triangles_per_cycle`` (0.9891)
 
 Second review
 -------------
@@ -145,7 +148,7 @@ Second review
        as valid for C, and a point of C with the same key matches the in-flight entry and takes A's vertex.
      - A two-bit generation. It repeats after four patch starts, at least 12 cycles apart, while an entry lives six
        cycles from L2 to W1.
-     - reuse run, back-to-back factor-1 patches with shared keys and different corners (planned)
+     - reuse run, back-to-back factor-1 patches with shared keys and different corners
    * - 2.2
      - high
      - Descriptor for a loaded slot. With the loaded bit cleared by a patch's last point, the next descriptor for the
@@ -153,21 +156,21 @@ Second review
        it, and the next patch's FIRST point waits forever for a descriptor that has already arrived.
      - The loaded bit is cleared when the FIRST point reads the slot. A descriptor for a slot that is still loaded
        is held in the patch input register with ``patch_ready`` low.
-     - patch_order run, consecutive patches in one slot with the next descriptor sent early (planned)
+     - patch_order run, consecutive patches in one slot with the next descriptor sent early
    * - 2.3
      - high
      - Offset after a core reset. The core's offset is cleared by its reset and is sent again only after the APB side
        has seen the core leave reset. A point accepted in the first cycles after the reset starts a patch with a
        zero offset, and all vertices of that patch are displaced.
      - ``point_ready`` stays low after a core reset until the offset has arrived.
-     - reset_core run, a point offered in the first cycle after the reset ends (planned)
+     - reset_core run, a point offered in the first cycle after the reset ends
    * - 2.4
      - medium
      - BIST start near a core reset. The handshake returns to idle while either reset is asserted, so a start written
        just before or during a core reset is lost. Busy then stays set and a poll never sees done.
      - The start is a level request with a tag, held until a done with that tag returns, so the core starts the test
        when it leaves reset. The request and busy are cleared when ``bist_mode`` is low.
-     - bist and reset_core runs, a start written during a core reset (planned)
+     - bist and reset_core runs, a start written during a core reset
 
-No bench run has been made yet, the first clock-tree run has not been made, and the SLVT share script has not been
-written.
+The first clock-tree run has not been made, and the SLVT share and collar logic-level scripts have not been written.
+A one-bit generation, tried in a copy of the RTL, fails the reuse and mixed runs, so case 2.1 is seen by the bench.
