@@ -214,10 +214,13 @@ Vertex queue and backpressure
 -----------------------------
 
 The front pipeline (P0 to W1) never stalls. Its vertices enter a fall-through vertex queue at T1, and the back end
-takes them out as edge setup accepts their triangles. The front holds a credit for each vertex accepted at the point
-input and not yet taken out of the queue, and ``point_ready`` is low while no credit is free. Twelve credits cover
-the eight stages from P0 to W1 at full rate and leave room for triangles that need a second cycle of edge setup. The
-credit count is derived against the latency bound in section Latency and credits.
+takes them out as edge setup accepts their triangles. The front charges each point, at its transfer, the number of
+edge setup cycles that its triangle can need (one, or more when it has more new edges than there are units) and
+holds the sum of the charges not yet returned. The back end returns a vertex's charge when it takes the vertex out of
+the queue, computed by the same logic from the same topology bits, so the two counts cannot drift apart.
+``point_ready`` is low unless the sum leaves room for the costliest next point within the limit of 12. Because every
+vertex is charged at least one cycle, the queue of 12 entries never overflows. The limit is derived against the
+latency bound in section Latency and credits.
 
 ``triangle_ready`` cannot be registered without breaking the handshake, because a triangle taken at one edge would be
 seen by the output register only one edge later. It therefore drives the enables of the output register and of the
@@ -599,15 +602,15 @@ Latency and credits
 ~~~~~~~~~~~~~~~~~~~
 
 A vertex reaches the queue about 8 cycles after its point's transfer, and a triangle is transferred about 6 cycles
-after its last vertex leaves the queue, 14 cycles in all. With Q credits, at most Q - 1 vertices are ahead of a
-vertex in the front and the queue. If each of them needs at most c cycles of edge setup, and a patch's first triangle
-needs one cycle more, the vertex leaves the queue no later than max(8, c (Q - 1) + 1) cycles after its transfer. The
-bound then requires max(8, c (Q - 1) + 1) + 6 <= 18.
+after its last vertex leaves the queue, 14 cycles in all. The charges outstanding when a point is transferred are at
+most 12 less the point's own charge, and edge setup works them off at one cycle each, 8 of them while the point
+passes the front. The point therefore waits at most 4 cycles in the queue beyond those 8, and its triangle leaves
+within 8 + 4 + 6 = 18 cycles, whatever the topology. The patch's opening edge, which the back end sets up while the
+second point passes, is not credited, so the charge is an upper bound.
 
-Within a strip a triangle shares one edge with the previous triangle, so it has at most two new edges. With two or
-three units c = 1, and Q = 12 gives 11 + 1 + 6 = 18, which meets the bound with no spare cycle. With one unit c = 2,
-and the bound holds only for Q <= 6, so the credit count is reduced to 6 when ``EDGE_UNITS`` is 1. Six credits over a
-round trip of about 9 cycles still admit 0.67 points per cycle, more than one unit's 0.63 triangles per cycle.
+At full rate on a factor-16 stream each point is charged one cycle and the charges outstanding stay near the 9 or 10
+points between the input and the queue, so ``point_ready`` stays high. With one unit a triangle with two new edges
+is charged two cycles, and the same limit bounds the latency.
 
 IR drop
 ~~~~~~~
