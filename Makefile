@@ -116,9 +116,9 @@ ci:
 	mkdir -p $(CI)
 	$(MAKE) -k -j 2 ci-function ci-layout || true
 	cat $(CI)/*.verdict
-	@passed=$$(grep -c ' passed$$' $(CI)/*.verdict | awk -F: '{s += $$2} END {print s}'); \
-	  failed=$$(grep -c ' failed$$' $(CI)/*.verdict | awk -F: '{s += $$2} END {print s}'); \
-	  test $$(ls $(CI)/*.verdict | wc -l) -eq 4 || failed=$$((failed + 1)); \
+	@passed=$$(cat $(CI)/*.verdict | grep -c ' passed$$' || true); \
+	  failed=$$(cat $(CI)/*.verdict | grep -c ' failed$$' || true); \
+	  test $$(cat $(CI)/*.verdict | wc -l) -eq 4 || failed=$$((failed + 1)); \
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
@@ -138,3 +138,7 @@ ci-layout:
 	  --floorplan $(CI)/flow/2_1_floorplan.odb --settings flow/config.mk flow/scripts/*.tcl; \
 	  then echo "floorplan and scan targets passed" > $(CI)/floorplan.verdict; \
 	  else echo "floorplan and scan targets failed" > $(CI)/floorplan.verdict; fi
+
+# later stages and the project's own checks
+-include flow/backend.mk
+-include flow/checks.mk

@@ -37,21 +37,25 @@ Nine mutants survived. The bars were met, but each survivor is listed with what 
      - test-mode bypass of an APB-domain synchronizer's reset stuck
      - It acts only with ``test_mode`` high, which the bench does not drive during traffic.
    * - 95
-     - a value in the offset crossing's acknowledge logic stuck
-     - Not analysed yet.
+     - the value that the offset crossing's acknowledge takes in reset stuck at 0
+     - The value is 0 already, so the mutant changes nothing. The prover did not decide it within its time.
    * - 96
      - a row-buffer collar clock-gate enable stuck at 1
      - The collar's registers are clocked every cycle. Only power changes.
    * - 100
-     - a reset constant of BIST controller 2 inverted
-     - Not analysed yet.
+     - the reset value of BIST controller 2's ending flag inverted
+     - After a core reset the controller gives one spurious finish, which sets the patch table collar's done flag.
+       The next start clears it, and ``bist_done`` needs all 21 flags, so no port shows it.
    * - 101
      - the key compare of the read-during-write forwarding stuck at 0
      - A missed forward is a miss, and the point is evaluated again with the same result.
    * - 105
-     - the run-start term in a BIST controller's reset stuck at 0
-     - Not analysed yet.
+     - the start pulse that clears BIST controller 0's collars stuck at 0
+     - The collars' done and fail flags are not cleared at a start. They were cleared by the reset before, and no run
+       of the bench fails a macro, so nothing is left to clear. A run after a failing run would show it, but the
+       bench cannot make a macro fail.
 
-Survivors 1, 27, 29, 96 and 101 change nothing that the ports can show, so no bench run can catch them. A count of
-hits, or of macro writes, at a debug port would, but the block has none. Survivors 95, 100 and 105 need a better
-test, which is open.
+Survivors 1, 27, 29, 96, 100 and 101 change nothing that the ports can show, so no bench run can catch them. A count
+of hits, or of macro writes, at a debug port would, but the block has none. Survivor 95 changes nothing at all.
+Survivor 105 needs a BIST run with a failing macro, which the macro models used by the bench cannot give. That test
+is open.

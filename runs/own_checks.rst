@@ -1,0 +1,39 @@
+The project's own checks on the placed design
+=============================================
+
+The checks that the sign-off command does not make run from ``make own-checks``. They were run on the detailed-placed
+database of commit 54c0901, because no routed netlist exists yet, in 3 minutes 53 seconds. Each was first seen to
+fail on a bad copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Check
+     - Result on the placed design
+     - Bad input that made it fail
+   * - BIST on the netlist
+     - pass, ``FIGURE bist_cycles 2579``, all 21 macros
+     - read bit 7 of macro 10 tied low: ``bist_fail`` high and BIST_FAIL reads 0x400
+   * - scan shift through every chain
+     - pass, 16 chains (12 of 540 cells, 4 of 539, with their polarities)
+     - a cut in chain 5 (its SI tied to 0): "scan_out does not follow scan_in"
+   * - four-state simulation of the RTL
+     - pass, no control output unknown after reset (544 core and 48 APB edges checked)
+     - ``bist_done`` left without reset: 93 unknown samples
+   * - SLVT share
+     - pass, 0 of 73,072 cells
+     - a netlist with 43.09% SLVT cells
+   * - collar logic levels
+     - pass, one level on every vertex-bank address and enable pin, nothing in series on read data
+     - a buffer between the collar mux and ``raddr_in[2]`` of vertex bank 3, and a buffer in series on
+       ``rdata_out[5]``
+
+The collar check counts the cells that the collar puts in series on the functional path to each address and enable
+pin, and any cell between the collar and the pin. Cells ahead of the mux on the functional side are not counted,
+because the specification places hold delay there. On the placed netlist the deepest path from a launching register to
+an address pin has four cells (the scan flop, an inverter after its inverted output, a placement buffer and the
+collar mux), of which the collar adds one.
+
+The simulations have no delays. The scan check covers shift only, not capture. The four-state run holds no point or
+patch traffic. These checks must run again on the final netlist, which is open.

@@ -29,7 +29,7 @@ open item stands in `signoff/pending`.
 | utilization at the floorplan | 52% | 51.9% | 54c0901 |
 | scan | 16 chains within 5% | 16 chains of 539 to 540 cells, 4 lockup latches | 54c0901 |
 | mutants | 85% of 30, 70% of 20 in control | passed, 9 survivors listed in `runs/verification.rst` | 9552c14 |
-| SLVT share | at most 35% of cells | not measured yet | |
+| SLVT share | at most 35% of cells | 0% on the placed database (no final netlist yet) | 54c0901 |
 | static IR drop | at most 2.5% per rail | not measured yet | |
 
 Figures on macro paths rest on the macros' typical-only Liberty, derated as the specification states, and are
@@ -46,6 +46,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make synth` | synthesis (ORFS, synthesis only) |
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
+| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels (on the placed database until a routed one exists) |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
 Each stage writes its database to `build/tessellator_backend/` and is redone only when the content of its inputs
@@ -60,7 +61,7 @@ changes. `NUM_CORES` sets the thread count (4 by default).
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | one SDC for each mode (`func`, `bist`, `shift`) |
 | `flow/` | the ORFS synthesis settings and the Tcl stages of the flow |
-| `tools/` | the floorplan and scan target check |
+| `tools/` | the floorplan and scan target check and the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
