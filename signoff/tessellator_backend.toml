@@ -35,3 +35,58 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis, by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[24]", "apb_rdata[31]", "triangle_data[47*]", "triangle_data[48*]", "triangle_data[49*]", "triangle_data[50*]", "triangle_data[510]", "triangle_data[511]"]
+reason = "bits 24 and 31 read zero in every register, the ID included, and bits 470 to 511 of the triangle word are reserved and zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]", "point_data[6*]", "patch_data[24*]", "patch_data[25*]"]
+reason = "reserved fields of the point and patch formats, and write data above the 24-bit registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n"]
+to = ["core_reset_sync.first_stage"]
+reason = "the core reset pin, asynchronous, synchronized by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_n"]
+to = ["apb_reset_sync.first_stage"]
+reason = "the APB reset pin, asynchronous, synchronized by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_sync.second_stage", "core_reset_sync.second_stage"]
+reason = "each domain's synchronized reset is synchronized again into the other domain for the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_transfer.acknowledge", "bist_transfer.request", "offset_transfer.acknowledge", "offset_transfer.offset_valid", "offset_transfer.request"]
+reason = "request and acknowledge of the four-phase handshakes, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["offset_transfer.held_offset"]
+to = ["offset_transfer.offset_x", "offset_transfer.offset_y"]
+reason = "the offset is held in the APB domain while the request is high, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_transfer.request_tag"]
+to = ["bist_transfer.result_tag"]
+reason = "the start's tag is held with the BIST request and taken back with the result"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_transfer.result_done", "bist_transfer.result_fail", "bist_transfer.result_tag"]
+to = ["registers.done_status", "registers.fail_status", "registers.bist_busy", "registers.bist_completed"]
+reason = "the BIST result is held in the core domain while the acknowledge is high, and taken when the synchronized acknowledge arrives"
