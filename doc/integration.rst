@@ -1,0 +1,111 @@
+Integration notes
+=================
+
+The block is one flat macro of 254.34 x 127.17 um (commit 54c0901) with its long side on the south edge, where it
+abuts the point generator, the hull stage and the rasterizer. These notes give what the chip level needs to place,
+connect and time it. They describe the placed design. The routed views (GDS, LEF abstract, Liberty, SPEF) are not
+built yet, so the figures below can still move, but the pin order and the outline will not.
+
+Pins
+----
+
+Signal pins are on M5 and M7. The south edge holds the three streams and the north edge everything else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Edge
+     - Ports
+     - Placement
+   * - south, west end
+     - ``point_valid``, ``point_ready``, ``point_data[63:0]``
+     - bit index ascending from west to east
+   * - south, center
+     - ``patch_valid``, ``patch_ready``, ``patch_data[255:0]``
+     - bit index ascending from west to east
+   * - south, east end
+     - ``triangle_valid``, ``triangle_ready``, ``triangle_data[511:0]``
+     - bit index ascending from west to east
+   * - north
+     - APB, ``clk``, ``apb_clk``, resets, scan and BIST pins
+     - between the patch table and the row-buffer macros, ``clk`` at x = 144.5 um
+
+The 838 south pins stand at a pitch of 0.180 um and alternate between M5 and M7, so pins on one layer are 0.36 um
+apart. The 122 north pins stand at 0.48 um. ``flow/scripts/pins.tcl`` places every pin by query and is the reference
+for exact positions.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 943 ps in func and bist, 10 ns in shift
+     - asynchronous to ``apb_clk`` in func and bist
+   * - ``apb_clk``
+     - 10 ns
+     - in phase with ``clk`` in shift, where the tester drives both
+
+``reset_n`` and ``apb_reset_n`` are asynchronous at the pins and are synchronized inside the block by two plain flops
+each. They must stay low for at least four cycles of their own clock with that clock running. Either reset may be
+applied alone. What each does is given in *Tessellator back end interface*, section Resets.
+
+The stream ports are timed against the mean clock arrival at the block's registers. The budgets outside the block are
+375 ps for points and triangles and 425 ps for patches, in both directions, and half the period for the APB and test
+pins. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 4 fF in the block's constraints. The handshake
+outputs come from flops, and ``triangle_ready`` reaches only clock-gate enables and the skid logic.
+
+Power
+-----
+
+VDD and VSS form a mesh on M8 and M9 with 1.6 um straps every 10.8 um, and the block's supply pins are the M9 straps.
+Below them M7 straps (0.544 um every 10.8 um) and M5 and M6 straps (every 5.4 um) reach the M1 and M2 rails, and the
+macros get M5 straps tied to their M4 supply pins. The chip level connects to the M9 straps. The specification's
+limit of 2.5% static drop belongs wholly to this level, since no hierarchy shares it. It has not been measured on a
+routed design yet.
+
+Test pins
+---------
+
+``bist_mode``, ``test_mode`` and ``scan_enable`` are static in each mode, and ``bist_mode`` changes only while
+``reset_n`` is low. The modes are given in *Tessellator back end specification*, section Modes.
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 539 or 540 cells each at commit 54c0901. Every scan
+cell inverts, so a chain's polarity follows from its length. ``flow/scripts/scan_stitch.tcl`` writes the chain list
+(cells in order, lockup latches, unscanned flops) to ``build/tessellator_backend/scan_chains.txt``. The reset
+synchronizers' stages and the first stages of the other synchronizers are not scanned.
+
+BIST map
+--------
+
+Three controllers run March C- with four backgrounds on all 21 macros at once, started through BIST_CTRL. The status
+registers give one done and one fail bit for each macro, in the order below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Macro instance
+     - Controller
+   * - 2b (b = 0 to 7)
+     - ``vertex_bank[b].memory/low_half``
+     - 0
+   * - 2b + 1
+     - ``vertex_bank[b].memory/high_half``
+     - 0
+   * - 16 + 2h (h = 0, 1)
+     - ``row_half[h].memory/low_half``
+     - 1
+   * - 17 + 2h
+     - ``row_half[h].memory/high_half``
+     - 1
+   * - 20
+     - ``patch_table/table_macro``
+     - 2
+
+The register map is in *Tessellator back end interface*, section Registers.
