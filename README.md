@@ -14,8 +14,9 @@ the center and the row-buffer macros in the east, with the port registers along 
 ## Status
 
 The RTL is complete at full size, the bench passes, and the flow reaches a detailed-placed database with scan
-stitched. Clock tree, routing, GDS and the full sign-off run are not done yet, so the design is not signed off. Every
-open item stands in `signoff/pending`.
+stitched. On that database the project's own checks, and sign-off's crossings and structure checks, pass. Clock tree,
+routing, GDS and the full sign-off run are not done yet, so the design is not signed off. Every open item stands in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,5 +64,5 @@ changes. `NUM_CORES` sets the thread count (4 by default).
 | `flow/` | the ORFS synthesis settings and the Tcl stages of the flow |
 | `tools/` | the floorplan and scan target check and the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes with the BIST map, design review |
 | `runs/` | run table and records |
