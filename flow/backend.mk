@@ -1,0 +1,35 @@
+# fast corner views, for hold repair beside the slow corner
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+export FAST_LIB_FILES
+
+BACKEND := flow/scripts/corners.tcl $(COMMON)
+
+.PHONY: cts route gds
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl $(BACKEND) $(SDC_FILE)))
+$(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl $(BACKEND) $(SDC_FILE)))
+$(eval $(call stamp,6_final,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
+$(eval $(call stamp,6_final_gds,$(BUILD)/6_final.stamp))
+
+$(eval $(call stage,4_1_cts,3_3_detail_place,flow/scripts/clock_tree.tcl))
+$(eval $(call stage,5_1_global_route,4_1_cts,flow/scripts/global_route.tcl))
+$(eval $(call stage,6_final,5_1_global_route,flow/scripts/detail_route.tcl))
+
+# layout stream
+# the macros have no layout in the kit, so their cells stay empty in the stream.
+STDCELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STDCELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp | $(BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STDCELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_final_gds.log
+	test -f $@

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# slow and fast corners
+# the macros have typical liberty only, so both corners read it and the SDC's macro derates
+# scale it, late to the slow corner and early to the fast one.
+proc read_corners { } {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+  # the fast RVT library has a later release, whose half adder and XOR cells carry arcs that
+  # the slow one lacks. Those cells are kept out of the netlist.
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach library $::env(LIB_FILES) {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+  }
+
+  read_constraints
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  # the platform estimates clock wires at 51 ohm/um, while M5, where the tree is routed, has 19.
+  set_wire_rc -clock -layer M5
+}
+
+# constraints
+# read again once the tree is built, so that the port budgets count from the propagated
+# clock arrival. Any warning, such as an object that matches nothing, stops the stage.
+proc read_constraints { { mode func } } {
+  set sdc_file [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+  tee -variable sdc_messages [list read_sdc $sdc_file]
+  set warnings [regexp -all -inline -line {^.*STA-\d+.*$} $sdc_messages]
+  if { [llength $warnings] > 0 } {
+    error "SDC warnings:\n[join $warnings \n]"
+  }
+
+  # with bist_mode high the functional datapath is held constant, so full coverage is
+  # required of the functional constraints alone.
+  if { $mode eq "func" } {
+    tee -variable setup_messages {check_setup -verbose -unconstrained_endpoints}
+    if { [string trim $setup_messages] ne "" } {
+      error "unconstrained endpoints:\n$setup_messages"
+    }
+  }
+}
+
+proc report_corner_slack { label } {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      report_checks -scenes $corner -path_delay $delay -format end -group_path_count 1 -digits 1
+      set slack [sta::worst_slack_scene [sta::find_scene $corner] $delay]
+      puts [format "%s %s %s worst slack %.1f ps" $label $corner $check [sta::time_sta_ui $slack]]
+    }
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+# threshold voltage share
+# SLVT enters only through repair, and the specification holds it to 35% of the cells.
+proc check_slvt_share { } {
+  set cells 0
+  set slvt 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    set master [$instance getMaster]
+    if { [$master getType] ne "CORE" } {
+      continue
+    }
+    incr cells
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  set share [expr { 100.0 * $slvt / $cells }]
+  puts [format "SLVT share %.1f%% (%d of %d cells)" $share $slvt $cells]
+  if { $share > 35.0 } {
+    error "SLVT share over 35%"
+  }
+}
+
+# the resizer names its hold buffers hold<number>, under the hierarchy of the pin it delays.
+proc report_hold_cells { } {
+  set count 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    if { [regexp {(^|/)hold\d+$} [$instance getName]] } {
+      incr count
+    }
+  }
+  puts "hold cells: $count"
+}
+
+# collar muxes
+# hold delay goes on the launch side of a collar mux, never between the mux and the macro,
+# so the nets from the muxes into the macros are never buffered. The muxes themselves are
+# kept only through setup repair, because hold repair cannot place delay ahead of a cell
+# that is dont_touch (RSZ-3009).
+proc collar_muxes { } {
+  set muxes [get_cells -filter "ref_name == AO22x2_ASAP7_75t_L" */pin_select/*]
+  if { [llength $muxes] == 0 } {
+    error "no collar mux found"
+  }
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $muxes -filter "direction == output"]]
+  puts "collar muxes: [llength $muxes]"
+  return $muxes
+}
+
+proc repair_around_collars { muxes } {
+  set_dont_touch $muxes
+  repair_timing -setup -setup_margin 5
+  unset_dont_touch $muxes
+  repair_timing -hold -hold_margin 10
+}
