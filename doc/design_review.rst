@@ -101,8 +101,8 @@ First review
        pins would add a second logic level behind the collar.
      - The write masks are tied high, which removes 1,280 inputs. Hold delay goes only on the launch side of the
        collar mux, and 3,000 hold cells are budgeted.
-     - first clock-tree run, recording the hold cell count (not run yet), and the collar logic-level check on the
-       final netlist (not written yet)
+     - first clock-tree run (9c5b09a: 6,663 hold cells after global route, over the budget, with the vertex macros
+       clocked late, so still open), and the collar logic-level check (passes on the placed database)
    * - R10
      - medium
      - The macros' Liberty is typical only. Scaled like the kit's cells (1.40 to 1.47 from TT to SS), the macro clock
@@ -119,7 +119,8 @@ First review
        ratio for multipliers, against about 1,470 ps available. Closing it would need SLVT near or over the 35% limit.
      - Three stages, D1 to D3, with radix-4 Booth recoding allowed. LVT is the base, SLVT is used only by repair, and
        a script holds its share to 35%.
-     - placed timing at SS (54c0901: met with no SLVT cells), and the SLVT share script (not written yet)
+     - placed timing at SS (54c0901: met with no SLVT cells), and the SLVT share script (0% placed, 0.8% after
+       global route)
    * - R12
      - medium
      - The plan claimed one triangle per clock and 1.5 new edges per triangle. At one point per cycle a factor-16
@@ -172,5 +173,7 @@ Second review
        when it leaves reset. The request and busy are cleared when ``bist_mode`` is low.
      - bist and reset_core runs, a start written during a core reset
 
-The first clock-tree run has not been made, and the SLVT share and collar logic-level scripts have not been written.
+The first clock-tree run needed more than twice the budgeted hold cells, which stays open until the macros' clock
+skew is reduced. The SLVT share (0.8% after global route) and the collar logic levels are checked by the project's
+own scripts.
 A one-bit generation, tried in a copy of the RTL, fails the reuse and mixed runs, so case 2.1 is seen by the bench.

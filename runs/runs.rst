@@ -60,3 +60,12 @@ Each row is a run that decided something. Times are in ps. A dash is a figure th
      - -
      - 54% utilization of a 250.02 x 122.85 um core
      - Placed timing at 943 ps
+   * - 9c5b09a
+     - clock tree and global route
+     - -51.4 (func SS, after repair)
+     - -970
+     - -7.5 (FF)
+     - 0
+     - -
+     - 56% utilization, 6,663 hold cells
+     - First clock tree and global route

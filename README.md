@@ -14,14 +14,17 @@ the center and the row-buffer macros in the east, with the port registers along 
 ## Status
 
 The RTL is complete at full size, the bench passes, and the flow reaches a detailed-placed database with scan
-stitched. On that database the project's own checks, and sign-off's crossings and structure checks, pass. Clock tree,
-routing, GDS and the full sign-off run are not done yet, so the design is not signed off. Every open item stands in
-`signoff/pending`.
+stitched that meets 943 ps with ideal clocks. A first clock tree and global route ran without overflow and miss setup
+by 51 ps (`runs/clock_tree.rst`). On the placed database the project's own checks, and sign-off's crossings and
+structure checks, pass. Detailed routing, GDS and the full sign-off run are not done yet, so the design is not signed
+off. Every open item stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, func and bist | 943 ps | placed, ideal clock: WNS +1.1 ps, TNS 0 | 54c0901 |
-| hold at FF | 0 ps | placed, ideal clock: WNS -9.5 ps (not yet repaired) | 54c0901 |
+| setup at SS after the clock tree | 943 ps | global route: WNS -51.4 ps, TNS -0.97 ns (an estimate: typical-only macro views) | 9c5b09a |
+| hold at FF | 0 ps | global route: WNS -7.5 ps, one endpoint | 9c5b09a |
+| hold cells | about 3,000 | 6,663 | 9c5b09a |
 | throughput, factor-16 stream | at least 0.98 triangles per cycle | 0.9891 | 9552c14 |
 | latency, last point to triangle | at most 18 cycles | at most 16 in every bench run | 9552c14 |
 | BIST, all 21 macros in one pass | at most 4,000 cycles | 2,579 | 9552c14 |
@@ -47,6 +50,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make synth` | synthesis (ORFS, synthesis only) |
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
+| `make cts`, `make route`, `make gds` | clock tree with setup and hold repair, global and detailed routing with fill, and the GDS stream (detailed routing and GDS not run yet) |
 | `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels (on the placed database until a routed one exists) |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
