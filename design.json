@@ -82,7 +82,8 @@
       "+test=reuse",
       "+test=patch_order",
       "+test=apb",
-      "+test=edges"
+      "+test=edges",
+      "+test=bist_fail +macro_fault=[1].memory.high_half +macro_fault_writes=640"
     ]
   },
   "spec": "doc/specification.rst",

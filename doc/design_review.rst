@@ -85,7 +85,8 @@ First review
        written with ``bist_mode`` low is dropped and leaves the old status in place.
      - A start clears the APB status and sets busy, and a done is taken only with the start's tag. A start with
        ``bist_mode`` low returns ``apb_slverr``.
-     - bist run, two tests back to back with polling, and apb run, a start in func mode
+     - bist run, two tests back to back with polling; apb run, a start in func mode; bist_fail run, a test with a
+       failing macro followed by a clean one, and a start while busy
    * - R8
      - high
      - ``triangle_ready`` registered at the pins. A triangle taken at edge E is seen by the output register only at

@@ -566,7 +566,8 @@ Registers and crossings
 * During a test, BIST_CTRL reads busy set, done and fail clear and the current tag, and BIST_DONE and BIST_FAIL read
   zero. A start fails with ``apb_slverr``.
 * A start while ``bist_mode`` is low fails with ``apb_slverr`` and starts nothing. The APB side sees ``bist_mode``
-  through a synchronizer, so a start is written at least four ``apb_clk`` cycles after ``bist_mode`` has changed.
+  through a synchronizer, which reads low while the APB side is in reset, so a start is written at least four
+  ``apb_clk`` cycles after ``bist_mode`` has changed and after ``apb_reset_n`` has been released.
 * A start during a core reset, or just before one, is kept. The test starts once the core leaves reset with
   ``bist_mode`` high, and busy stays set until it completes. If ``bist_mode`` is low by then, busy is cleared and done
   stays clear.

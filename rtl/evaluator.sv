@@ -178,11 +178,14 @@ module evaluator (
   assign second_weight = interior ? in_v : 16'h0000;
 
   // E1 registers
+  // the E1 registers take every valid point, so that their clock gate is enabled by a register; the
+  // miss decision of the reuse lookup, which follows the vertex macros' read data, gates only the
+  // later stages.
   assign entry_enable = in_valid & in_evaluate;
 
   clock_gate entry_gate (
     .clk(clk),
-    .enable(entry_enable),
+    .enable(in_valid),
     .test_enable(scan_enable),
     .gated_clk(entry_clk)
   );

@@ -1,18 +1,37 @@
 Bench, coverage and mutants
 ===========================
 
-The bench has eleven runs (``workload``, ``mixed``, ``crack``, ``reset_core``, ``reset_apb``, ``reset_phase``,
-``bist``, ``reuse``, ``patch_order``, ``apb`` and ``edges``). ``signoff run --only lock,design,bench,coverage,mutants``
-at commit 9552c14, with the design file list completed afterwards, gave the following.
+The bench has twelve runs (``workload``, ``mixed``, ``crack``, ``reset_core``, ``reset_apb``, ``reset_phase``,
+``bist``, ``reuse``, ``patch_order``, ``apb``, ``edges`` and ``bist_fail``). The ``bist_fail`` run makes two macros
+fail a first test, the high macros of vertex bank 1 (controller 0, status bit 3) and of row buffer half 1 (controller
+1, bit 19), and then needs a second test to pass every macro. Its plusargs ``+macro_fault`` and
+``+macro_fault_writes`` hold bit 0 of the named macros' read data at 1 for their first 640 writes, half of a test's.
+The macro models behave as before without them. The run also writes a start while the first test is busy, which must
+return ``apb_slverr`` and leave the tag and the test as they were.
+
+``signoff run signoff/tessellator_backend.toml -j 4 --only lock,design,bench,coverage,mutants``, at the working tree
+of commit a54b0e9 with the bist_fail run added, gave the following.
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 32 s
-   PASS  coverage     3 of 3 items passed, 50 s
-   PASS  mutants      2 of 2 items passed, 173 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 27 s
+   PASS  bench        16 of 16 items passed, 122 s
+   PASS  coverage     3 of 3 items passed, 125 s
+   PASS  mutants      2 of 2 items passed, 393 s
    figures: bench_triangles_per_cycle=0.9891 bench_bist_cycles=2579
 
-Nine mutants survived. The bars were met, but each survivor is listed with what a test would need to see it.
+Coverage reached 100% of lines (657 of 657) and of branches (308 of 308). Of the mutants, 26 of 30 were caught in
+the draw over all modules (one more was proved equivalent and replaced) and 16 of 20 in control logic, against bars
+of 85% and 70%.
+
+Before the ``bist_fail`` run, mutant 105 (the start pulse that clears BIST controller 0's collars stuck at 0)
+survived, because no run failed a macro. It is now caught, since the collar flags of the first test stay set and
+the second test reports the macro of bit 3 as failing. A copy of the RTL with ``bist_clear`` of the vertex-bank
+collars tied to 0 fails the run in the same way (BIST_FAIL reads 0x0000_0008 after the second test). A copy without
+the busy check of a BIST start fails it at the refused start, while the other eleven runs pass on that copy.
+
+Eight mutants survived. The bars were met, but each survivor is listed with what a test would need to see it.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +68,6 @@ Nine mutants survived. The bars were met, but each survivor is listed with what 
    * - 101
      - the key compare of the read-during-write forwarding stuck at 0
      - A missed forward is a miss, and the point is evaluated again with the same result.
-   * - 105
-     - the start pulse that clears BIST controller 0's collars stuck at 0
-     - The collars' done and fail flags are not cleared at a start. They were cleared by the reset before, and no run
-       of the bench fails a macro, so nothing is left to clear. A run after a failing run would show it, but the
-       bench cannot make a macro fail.
 
 Survivors 1, 27, 29, 96, 100 and 101 change nothing that the ports can show, so no bench run can catch them. A count
 of hits, or of macro writes, at a debug port would, but the block has none. Survivor 95 changes nothing at all.
-Survivor 105 needs a BIST run with a failing macro, which the macro models used by the bench cannot give. That test
-is open.
