@@ -5,7 +5,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 4
+# the placer and router split their work by thread, so a stage repeats exactly only at the
+# same count: 6 up to global route, and ROUTE_CORES for detailed routing and the repair after it.
+NUM_CORES ?= 6
 BUILD ?= build/tessellator_backend
 
 include flow/config.mk
@@ -28,7 +30,7 @@ export TIMING_REPORT_DIR = $(BUILD)/reports/timing
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/base
 
-OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 COMMON := flow/scripts/common.tcl
 
 .PHONY: synth floorplan place flow-ci clean FORCE
@@ -80,7 +82,7 @@ $(BUILD)/1_synth.odb: $(BUILD)/1_synth.stamp
 define stage
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).odb
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	INPUT_DB=$(BUILD)/$(2).odb OUTPUT_DB=$$@ $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/logs/$(1).log
+	INPUT_DB=$(BUILD)/$(2).odb OUTPUT_DB=$$@ $$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/logs/$(1).log
 	test -f $$@
 endef
 
@@ -123,7 +125,7 @@ ci:
 	  test $$failed -eq 0
 
 ci-function:
-	if signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out $(CI)/function; \
+	if signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(CI)/function; \
 	  then echo "signoff function passed" > $(CI)/function.verdict; \
 	  else echo "signoff function failed" > $(CI)/function.verdict; fi
 
@@ -142,3 +144,4 @@ ci-layout:
 # later stages and the project's own checks
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/views.mk

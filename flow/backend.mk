@@ -4,19 +4,28 @@ export FAST_LIB_FILES
 
 BACKEND := flow/scripts/corners.tcl $(COMMON)
 
-.PHONY: cts route gds
+.PHONY: cts global-route route eco gds
 cts: $(BUILD)/4_1_cts.odb
-route: $(BUILD)/6_final.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_detail_route.odb
+eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl $(BACKEND) $(SDC_FILE)))
-$(eval $(call stamp,6_final,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
+$(eval $(call stamp,5_2_detail_route,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
+$(eval $(call stamp,6_final,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl $(BACKEND) $(SDC_FILE) constraints/bist.sdc))
 $(eval $(call stamp,6_final_gds,$(BUILD)/6_final.stamp))
 
 $(eval $(call stage,4_1_cts,3_3_detail_place,flow/scripts/clock_tree.tcl))
 $(eval $(call stage,5_1_global_route,4_1_cts,flow/scripts/global_route.tcl))
-$(eval $(call stage,6_final,5_1_global_route,flow/scripts/detail_route.tcl))
+ROUTE_CORES := 10
+$(BUILD)/5_2_detail_route.odb $(BUILD)/6_final.odb: private NUM_CORES = $(ROUTE_CORES)
+
+$(eval $(call stage,5_2_detail_route,5_1_global_route,flow/scripts/detail_route.tcl))
+
+# the last repair, on the routed database
+$(eval $(call stage,6_final,5_2_detail_route,flow/scripts/eco.tcl))
 
 # layout stream
 # the macros have no layout in the kit, so their cells stay empty in the stream.
@@ -33,3 +42,11 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp | $(BUILD)/6_final.odb
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_final_gds.log
 	test -f $@
+
+# routed picture
+$(eval $(call stamp,routed_image,$(BUILD)/6_final.stamp flow/scripts/routed_image.tcl))
+
+$(BUILD)/routed.png: $(BUILD)/routed_image.stamp | $(BUILD)/6_final.odb
+	INPUT_DB=$(BUILD)/6_final.odb IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/scripts/routed_image.tcl 2>&1 | tee $(BUILD)/logs/routed_image.log
+	test $$(stat -c %s $@) -le 204800

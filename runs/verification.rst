@@ -9,8 +9,8 @@ fail a first test, the high macros of vertex bank 1 (controller 0, status bit 3)
 The macro models behave as before without them. The run also writes a start while the first test is busy, which must
 return ``apb_slverr`` and leave the tag and the test as they were.
 
-``signoff run signoff/tessellator_backend.toml -j 4 --only lock,design,bench,coverage,mutants``, at the working tree
-of commit a54b0e9 with the bist_fail run added, gave the following.
+``signoff run signoff/tessellator_backend.toml -j 4 --only lock,design,bench,coverage,mutants``, on the RTL and
+bench of commit 54345cc, gave the following.
 
 .. code-block:: text
 

@@ -30,7 +30,7 @@ puts "macro clock pins set aside: [llength $macro_clock_pins]"
 # (CTS-0118), so the tree is balanced without them.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # macros on the register tree
 # a macro clock pin loads 25 fF, and the ungated leaf buffers stand 40 to 80 um from the
@@ -38,11 +38,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
 # gets two buffers: a feeder beside the nearest ungated leaf buffer, driven from that leaf's
 # parent's input net, and a driver at the macro's pins.
 set macro_buffers {}
+set macro_feeds {}
+set macro_buffers_pins {}
 foreach entry $macro_clock_pins {
   lassign $entry pin root
   set macro [$pin getInst]
   if { [dict exists $macro_buffers [$macro getName]] } {
     $pin connect [dict get $macro_buffers [$macro getName]]
+    dict lappend macro_buffers_pins [$macro getName] $pin
     continue
   }
 
@@ -90,20 +93,24 @@ foreach entry $macro_clock_pins {
     error "no leaf buffer on the tree of [$root getName] for [$macro getName]"
   }
 
-  # the feeder and the driver take about two buffer delays where the leaf takes one, so
-  # the feeder hangs one level above the leaf, on the net that drives the leaf's parent.
-  set source_net [$nearest getNet]
-  set parent_output [$source_net getFirstOutput]
-  if { $parent_output ne "NULL"
-       && [[[$parent_output getInst] getMaster] getName] in $clock_buffers } {
-    set source_net [[[$parent_output getInst] findITerm A] getNet]
+  # the tree levels above the nearest leaf, from the leaf's own input net up to the root
+  set taps [list [$nearest getNet]]
+  while { 1 } {
+    set tap_driver [[lindex $taps end] getFirstOutput]
+    if { $tap_driver eq "NULL" || [[[$tap_driver getInst] getMaster] getName] ni $clock_buffers } {
+      break
+    }
+    lappend taps [[[$tap_driver getInst] findITerm A] getNet]
   }
 
+  # the feeder and the driver take about two buffer delays where the leaf takes one, so
+  # the feeder starts one level above the leaf. The balance below moves it by timing.
+  set level [expr { min(1, [llength $taps] - 1) }]
   set index [dict size $macro_buffers]
   set feeder [odb::dbInst_create $block [[$nearest getInst] getMaster] clkbuf_macro_feed_$index]
   set feed_net [odb::dbNet_create $block clknet_macro_feed_$index]
   $feed_net setSigType CLOCK
-  [$feeder findITerm A] connect $source_net
+  [$feeder findITerm A] connect [lindex $taps $level]
   [$feeder findITerm Y] connect $feed_net
   $feeder setLocation {*}[[$nearest getInst] getLocation]
   $feeder setPlacementStatus PLACED
@@ -117,14 +124,102 @@ foreach entry $macro_clock_pins {
   $driver setPlacementStatus PLACED
   $pin connect $net
   dict set macro_buffers [$macro getName] $net
+  dict set macro_feeds [$macro getName] [list $feeder $taps $level]
+  dict lappend macro_buffers_pins [$macro getName] $pin
   puts [format "%s on clkbuf_macro_%d, fed beside %s, %.1f um away" [$macro getName] $index \
     [[$nearest getInst] getName] [expr { $best_distance / 1000.0 }]]
 }
 detailed_placement
 
-# propagated clocks
+# macro clock balance
+# each macro should be clocked with the registers that launch its address, data and enables,
+# so that neither its read path nor the hold of its inputs pays for the difference. The feeder's
+# input moves up or down the tree levels by the measured difference, twice.
 set ::clock_tree_built 1
 read_constraints
+# odb escapes the brackets of instance names, which the timer's patterns then read literally
+proc clock_arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# registers within a few cells ahead of a macro's inputs, through its collar muxes
+proc launching_registers { macro } {
+  set registers {}
+  set frontier {}
+  foreach pin [$macro getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] ne "NULL" } {
+      lappend frontier [$pin getNet]
+    }
+  }
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set instance [$driver getInst]
+      if { [[$instance getMaster] isSequential] } {
+        dict set registers [$instance getName] $instance
+        continue
+      }
+      foreach input [$instance getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL" } {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $registers]
+}
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  estimate_parasitics -placement
+  dict for { name feed } $macro_feeds {
+    lassign $feed feeder taps level
+    set macro [$block findInst $name]
+    set launch {}
+    foreach register [launching_registers $macro] {
+      set clock_pin [$register findITerm CLK]
+      if { $clock_pin ne "NULL" } {
+        lappend launch [clock_arrival $clock_pin]
+      }
+    }
+    if { [llength $launch] == 0 } {
+      error "no launching register found for $name"
+    }
+    set target [expr { [tcl::mathop::+ {*}$launch] / [llength $launch] }]
+    set arrival [clock_arrival [lindex [dict get $macro_buffers_pins $name] 0]]
+    set feed_arrival [clock_arrival [$feeder findITerm A]]
+
+    # tap arrivals are read at the driving buffer's output
+    set best_level $level
+    set best_error inf
+    for { set k 0 } { $k < [llength $taps] } { incr k } {
+      set tap_driver [[lindex $taps $k] getFirstOutput]
+      if { $tap_driver eq "NULL" } {
+        continue
+      }
+      set tap_arrival [clock_arrival $tap_driver]
+      set error [expr { abs($tap_arrival + $arrival - $feed_arrival - $target) }]
+      if { $error < $best_error } {
+        set best_error $error
+        set best_level $k
+      }
+    }
+    puts [format "round %d: %s at %.1f ps, its launching registers at %.1f ps (%d), tap level %d to %d" \
+      $round $name $arrival $target [llength $launch] $level $best_level]
+    if { $best_level != $level } {
+      [$feeder findITerm A] disconnect
+      [$feeder findITerm A] connect [lindex $taps $best_level]
+      dict set macro_feeds $name [list $feeder $taps $best_level]
+    }
+  }
+}
+
+# propagated clocks
 estimate_parasitics -placement
 
 report_clock_latency -clocks {clk apb_clk} -digits 1

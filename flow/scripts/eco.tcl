@@ -1,0 +1,123 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_corners
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# extracted parasitics
+# the kit has one set of extraction rules, so both corners read the same file. Extraction drops
+# the router's patches, so the routed stage's own extraction is read here, and this stage
+# extracts only after its database is written.
+proc read_extracted { spef } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_extracted [file rootname $::env(INPUT_DB)].spef
+report_corner_slack "routed"
+
+# placement before the change
+set before {}
+set nets_before {}
+foreach instance [$block getInsts] {
+  dict set before [$instance getName] [list [$instance getMaster] {*}[$instance getLocation]]
+  set nets {}
+  foreach pin [$instance getITerms] {
+    if { [$pin getNet] ne "NULL" } {
+      lappend nets [[$pin getNet] getName]
+    }
+  }
+  dict set nets_before [$instance getName] $nets
+}
+
+# repair
+# the fill goes first so that the placer can move and add cells; the collar muxes and their
+# macro nets stay as they are, as in the earlier stages.
+remove_fillers
+global_route -start_incremental
+set muxes [collar_muxes]
+repair_around_collars $muxes
+read_constraints bist
+repair_around_collars $muxes
+read_constraints func
+detailed_placement
+
+# rerouted nets
+# every net on a new, moved or resized cell loses its wires, and the router rebuilds them
+# from the incremental global route.
+set touched {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  set now [list [$instance getMaster] {*}[$instance getLocation]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach pin [$instance getITerms] {
+    set net [$pin getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# a removed buffer leaves its nets joined, so they are rerouted too
+dict for { name nets } $nets_before {
+  if { [$block findInst $name] ne "NULL" } {
+    continue
+  }
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched $net_name $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets to reroute: [dict size $touched]"
+
+global_route -end_incremental -verbose
+
+# fill
+set fillers {}
+foreach flavor {L R SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${master}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supply
+
+set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "router violations after the change: $violations"
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(OUTPUT_DB)].spef
+read_extracted [file rootname $::env(OUTPUT_DB)].spef
+report_corner_slack "after the change"
+check_slvt_share
+report_hold_cells
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
