@@ -26,9 +26,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_enable]
 set_case_analysis 0 [get_ports bist_mode]
 
-# the tester holds apb_reset_n released while the chains shift. In test mode the reset pin bypasses its synchronizer,
-# so without this the path from apb_reset_n to apb_ready would be timed as one combinational path.
+# the tester holds both resets released while the chains shift. In test mode a reset pin bypasses its synchronizer,
+# so without this the path from apb_reset_n to apb_ready would be timed as one combinational path, and reset_n, which
+# never changes while shifting, would keep a hold check into its synchronizer's unscanned first stage.
 set_case_analysis 1 [get_ports apb_reset_n]
+set_case_analysis 1 [get_ports reset_n]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -68,3 +70,12 @@ set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_clk_period}] $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_clk_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# functional crossings while shifting
+# every scanned register takes SI while the chains shift, and the synchronizers' first stages, which no chain
+# passes, are not observed. A functional crossing therefore ends at a D pin whose capture the chains never carry,
+# and has no hold check in this mode. The chains' own crossings end at SI pins behind lockup latches and keep theirs.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set apb_data_pins [get_pins -of_objects [all_registers -clock apb_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks apb_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks clk] -to $apb_data_pins

@@ -75,10 +75,10 @@ Test pins
 ``bist_mode``, ``test_mode`` and ``scan_enable`` are static in each mode, and ``bist_mode`` changes only while
 ``reset_n`` is low. The modes are given in *Tessellator back end specification*, section Modes.
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 539 or 540 cells each at commit 54c0901. Every scan
-cell inverts, so a chain's polarity follows from its length. ``flow/scripts/scan_stitch.tcl`` writes the chain list
-(cells in order, lockup latches, unscanned flops) to ``build/tessellator_backend/scan_chains.txt``. The reset
-synchronizers' stages and the first stages of the other synchronizers are not scanned.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 539 or 540 cells each. Every scan cell inverts, so a
+chain's polarity follows from its length. *Scan chains* lists each chain (ports, length, clock domains, lockup
+latches, first and last cell) and the unscanned flops; ``make scan-chain-list`` writes it from the chain list of the
+stitched database. The reset synchronizers' stages and the first stages of the other synchronizers are not scanned.
 
 BIST map
 --------
@@ -109,3 +109,31 @@ registers give one done and one fail bit for each macro, in the order below.
      - 2
 
 The register map is in *Tessellator back end interface*, section Registers.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into ``build/tessellator_backend/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``tessellator_backend.gds``
+     - the routed stream; the macros' cells are empty, since the kit has no layout for them
+   * - ``tessellator_backend.lef``
+     - abstract with the pins on M5 and M7 and every layer that holds a shape blocked over its span
+   * - ``tessellator_backend_ss.lib``, ``_ff.lib``
+     - timing models at SS and FF, each written in a session with only that corner's libraries loaded, from the
+       extracted parasitics and the functional constraints without drivers on the inputs
+   * - ``tessellator_backend.v``
+     - the final netlist without taps, fillers and decaps
+   * - ``tessellator_backend_slow.spef``, ``_fast.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so both files carry the same values
+   * - ``tessellator_backend_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - the constraints of each mode as the timer reads them after the clock tree
+
+The timing models keep the 5% variation derates and the macro derates of the block's constraints, so the chip level
+applies no further derate to the block's arcs.

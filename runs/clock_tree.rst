@@ -61,3 +61,70 @@ Next. The evaluator's first stage gate should take a registered enable, with the
 stages, which takes the clock gate off the reuse loop. The macros' clock pins should be fed from a point of the tree
 whose arrival matches the lookup registers, chosen by timing rather than by distance. Both are open, as are detailed
 routing, fill and GDS. The figures on macro paths rest on typical-only macro views and are estimates.
+
+Second clock tree and global route
+----------------------------------
+
+Commit 3db8483 (RTL of 54345cc) ran synthesis to global route, with six threads: placement 20 minutes, the tree
+stage 37 and global route 18. Two changes came from the diagnosis above. The evaluator's first-stage gate takes the
+registered valid, and the miss decision gates only the later stages. The tree stage builds the tree with balanced
+levels, then moves each macro's feeder up or down the register tree by the measured arrival, in two rounds, until
+the macro is clocked with the registers that launch its inputs.
+
+.. code-block:: text
+
+   round 1: vertex_bank\[0\].memory/high_half at 425.5 ps, its launching registers at 340.5 ps (45), tap level 1 to 3
+   round 2: vertex_bank\[0\].memory/high_half at 345.2 ps, its launching registers at 339.9 ps (45), tap level 3 to 3
+   round 2: vertex_bank\[5\].memory/high_half at 341.0 ps, its launching registers at 340.4 ps (60), tap level 2 to 2
+   round 2: patch_table/table_macro at 391.5 ps, its launching registers at 327.1 ps (247), tap level 2 to 3
+
+After the second round the sixteen vertex-bank macros are clocked 1 to 26 ps after their launching registers (from
+30 to 85 ps in the first round, and 100 to 150 ps in the first tree). The patch table and one row-buffer macro were
+moved again in the second round, and their final arrival is not printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, ps
+     - after the tree
+     - after its repair
+     - global route
+     - after repair at global route
+   * - SS setup WNS
+     - -204.4
+     - +5.4
+     - -63.6
+     - -10.3
+   * - SS setup TNS
+     - -
+     - 0
+     - -6,212
+     - -78.3
+   * - SS hold WNS
+     - -145.0
+     - +12.2
+     - -12.2
+     - +21.3
+   * - FF hold WNS
+     - -87.5
+     - +7.1
+     - -1.0
+     - +7.6
+
+.. code-block:: text
+
+   front/evaluator/sum_z/partial_register[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1194.8 1205.1  -10.3 (VIOLATED)
+   [INFO GRT-0096] Final congestion report: Total 4020020 845265 21.03% 0 / 0 / 0
+   SLVT share 2.8% (2117 of 76079 cells)
+   hold cells: 7008
+
+Insertion delay on ``clk`` runs from 150 to 434 ps at the registers, 283 ps of skew as ``report_clock_skew`` gives
+it. The worst setup endpoints are now the evaluator's partial-product registers, a datapath that repair shortens.
+Global route has no overflow (21.0% of the resources, M2 36.5%) and 627 mm of wire.
+
+Hold cells. Of the 7,008, about 4,650 lie on scan paths into ``SI`` pins, about 400 before flop ``D`` pins through
+no logic, about 185 on macro inputs, all on the launch side of the collar muxes, and the rest on logic paths. The
+count of chains that end on each kind of pin was read from the database by following each chain of hold cells to
+its loads. The plan's budget of 3,000 on macro inputs is therefore met with room. The scan paths are the largest
+part: chains are stitched by placement before the tree, and neighbours in a chain can sit 280 ps apart in clock
+arrival. Reordering the chains by clock leaf after the tree would remove most of them, and is not done.

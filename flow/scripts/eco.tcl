@@ -41,17 +41,77 @@ foreach instance [$block getInsts] {
 # the fill goes first so that the placer can move and add cells; the collar muxes and their
 # macro nets stay as they are, as in the earlier stages.
 remove_fillers
-global_route -start_incremental
+
+# the resizer estimates the nets that it changes from placement and keeps the extracted
+# parasitics of the others. Its trees from global routes, in an incremental routing session,
+# fail on short nets whose guide reaches one of two pins (RSZ-0074), so the nets are routed
+# globally afresh after the change instead.
+estimate_parasitics -placement
+read_extracted [file rootname $::env(INPUT_DB)].spef
+# scan port buffers
+# the scan ports join the chains after the port buffers are placed, so each scan port that
+# meets a register directly gets a buffer beside its pin: an input's loads move behind the
+# buffer, and an output takes the buffer's net.
+set port_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if { ![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]] } {
+    continue
+  }
+  set net [$port getNet]
+  set buffered 1
+  foreach pin [$net getITerms] {
+    if { ![string match BUF* [[[$pin getInst] getMaster] getName]] } {
+      set buffered 0
+    }
+  }
+  if { $buffered } {
+    continue
+  }
+
+  incr port_buffers
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_$port_buffers]
+  set buffered_net [odb::dbNet_create $block scan_port_net_$port_buffers]
+  if { [$port getIoType] eq "INPUT" } {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+  } else {
+    $port disconnect
+    $port connect $buffered_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+  }
+  set box [$port getBBox]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  puts "buffer on port [$port getName]"
+}
+global_connect
+estimate_parasitics -placement
+read_extracted [file rootname $::env(INPUT_DB)].spef
+
+repair_design
 set muxes [collar_muxes]
 repair_around_collars $muxes
-read_constraints bist
-repair_around_collars $muxes
+
+# bist mode hold
+# with bist_mode held at 1 the collars' clock gates see an enable held at 1, and the timer
+# then passes no clock through them, so the bist constraints leave the collar registers
+# untimed. Hold is therefore repaired with bist_mode free, over the paths of both modes.
+read_constraints func
+unset_case_analysis [get_ports bist_mode]
+repair_timing -hold -hold_margin 10
 read_constraints func
 detailed_placement
 
 # rerouted nets
 # every net on a new, moved or resized cell loses its wires, and the router rebuilds them
-# from the incremental global route.
+# from the new global route.
 set touched {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
@@ -86,7 +146,7 @@ foreach net [dict values $touched] {
 }
 puts "nets to reroute: [dict size $touched]"
 
-global_route -end_incremental -verbose
+global_route -verbose
 
 # fill
 set fillers {}

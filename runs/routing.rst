@@ -1,0 +1,81 @@
+Detailed routing and the routed repair
+======================================
+
+Trial on the first global route
+-------------------------------
+
+``flow/scripts/detail_route.tcl`` of commit 9c5b09a ran on the global route of that commit with eight threads, as a
+measure of the router's time and convergence before timing was met. It converged in eight iterations.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23079.
+   [INFO DRT-0199]   Number of violations = 3875.
+   [INFO DRT-0199]   Number of violations = 2434.
+   [INFO DRT-0199]   Number of violations = 94.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations: 0
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill that followed the router stopped: the rows hold cells of three threshold flavors, and the placer fills
+each gap with a filler of its neighbours' implant, while the stage named only the LVT fillers. The database was not
+written. Fill now comes before the router, with the filler and decap cells of all three flavors, since a decap
+placed after routing can also break spacing to the wires.
+
+Detailed route of the second global route
+-----------------------------------------
+
+Commit 3db8483, on the second global route (``runs/clock_tree.rst``), ten threads. Fill placed 101,664 cells, pin
+access took 6 minutes, and the router 40 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22966.
+   [INFO DRT-0199]   Number of violations = 3568.
+   [INFO DRT-0199]   Number of violations = 2699.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 491839 um.
+   Total number of vias = 803413.
+   router violations: 0
+
+The wire is on M2 (114 mm), M3 (176 mm), M4 (101 mm), M5 (57 mm), M6 (36 mm) and M7 (8 mm); nothing is routed on M1,
+M8 or M9. Utilization stays at 56%.
+
+Sign-off timing of the routed database, before the repair
+---------------------------------------------------------
+
+``signoff run --only timing`` on the routed database, through a copy of the configuration that names it, took
+11 minutes. Its misses set the work of the repair stage.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.016767 ns, front/evaluator/second_weight_e1[9]$_SDFF_PN0_/QN to
+        front/evaluator/sum_z/partial_register[34]$_DFF_P_/D; 16 of 18749 endpoints miss
+   fail hold/bist/FF: -0.081831 ns, row_half[1].memory/collar/macro_address[5]$_DFF_P_/QN to
+        row_half[1].memory/low_half/waddr_in[5]; 1244 of 18998 endpoints miss
+   fail hold/shift/SS: -0.26664 ns, offset_transfer/request$_SDFFE_PP0P_/QN to
+        offset_transfer/request_sync/first_stage$_SDFF_PP0_/D; 51 of 18745 endpoints miss
+   fail slew/func/SS: 6 pins over; worst front/evaluator/sum_x/second_product/_1755_/C 0.3203 ns (at most 0.32)
+   fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_in[2], scan_out[10], ...
+
+Func hold passed at every corner. The flow's own report gave -16.8 ps of setup at SS, the same as sign-off.
+
+Diagnosis.
+
+* bist hold. In bist mode the collar registers run on the collars' clock gates, whose enable ``bist_mode`` holds at
+  1. With the enable constant the flow's timer passes no clock edge through the gate, so the earlier stages'
+  repair in bist mode saw one endpoint, where sign-off, which times through such gates, sees 1,244. A session on
+  the routed database with ``bist_mode`` left free found the same path at -81.8 ps. The repair stage therefore
+  repairs hold with ``bist_mode`` free, over the paths of both modes. The clock tree and global route stages still
+  use the bist constraints, and are to take the same form at the next full pass.
+* shift hold. The shift constraints time ``clk`` and ``apb_clk`` together, so the functional crossings, which end on
+  D pins of registers that take SI while shifting or of unscanned synchronizer stages, were held to hold checks
+  that mean nothing in that mode. The shift constraints now take them out for hold, by a false path through the
+  registers' D pins between the two clocks, and hold ``reset_n`` released as they already held ``apb_reset_n``.
+  With that, a session on the routed database gave no shift hold miss but the reset synchronizer's first stage
+  (-45.5 ps), which the held ``reset_n`` removes. The chains' own crossings end on SI pins and keep their checks.
+* port buffers. The scan ports join the chains after the port buffers are placed. The repair stage puts a buffer
+  beside each scan port that meets a register directly.
+* setup and slew. The evaluator's partial-product paths, within 17 ps; left to the repair.
