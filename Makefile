@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # the placer and router split their work by thread, so a stage repeats exactly only at the
 # same count: 6 up to global route, and ROUTE_CORES for detailed routing and the repair after it.

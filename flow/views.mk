@@ -1,7 +1,7 @@
 # hand-off views
 # they are written from the last stage's database and stream, which a later stage can name here.
-FINAL_DB ?= $(BUILD)/6_final.odb
-FINAL_GDS ?= $(BUILD)/6_final.gds
+FINAL_DB ?= $(BUILD)/$(FINAL_STAGE).odb
+FINAL_GDS ?= $(BUILD)/$(FINAL_STAGE).gds
 VIEWS := $(BUILD)/views
 VIEW_SCRIPT := flow/scripts/write_views.tcl
 VIEW_SOURCES := $(VIEW_SCRIPT) flow/scripts/corners.tcl $(COMMON)

@@ -37,3 +37,20 @@ collar mux), of which the collar adds one.
 
 The simulations have no delays. The scan check covers shift only, not capture. The four-state run holds no point or
 patch traffic. These checks must run again on the final netlist, which is open.
+
+On the routed database
+----------------------
+
+``make -k own-checks CHECK_DESIGN=build/tessellator_backend/5_2_detail_route.odb`` at commit f02a86f, on the detailed
+route that stands in for the final database, passed every check:
+
+.. code-block:: text
+
+   FOUR_STATE PASS: 544 core and 48 APB edges checked
+   FIGURE slvt_share 0.0261
+   FIGURE collar_levels 1
+   FIGURE scan_chains_failing 0
+   FIGURE bist_cycles 2579
+   BIST_NETLIST PASS
+
+The SLVT share is 2,117 of 81,150 standard cells. The same checks passed on the global route of commit 3db8483.

@@ -79,3 +79,31 @@ Diagnosis.
 * port buffers. The scan ports join the chains after the port buffers are placed. The repair stage puts a buffer
   beside each scan port that meets a register directly.
 * setup and slew. The evaluator's partial-product paths, within 17 ps; left to the repair.
+
+Routed repair stage
+-------------------
+
+``flow/scripts/eco.tcl`` of commit f02a86f ran on the routed database with ten threads. It buffered eleven scan
+ports, inserted 264 hold buffers in func mode and 313 with ``bist_mode`` free (1,420 endpoints found), resized one
+cell for setup, legalized, took the wires off 2,678 touched nets, routed them globally (13 mm, no overflow) and
+started the router. The router stopped in its second iteration.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1420 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 313 hold buffers.
+   nets to reroute: 2678
+   [INFO DRT-0199]   Number of violations = 1419.
+   [INFO DRT-0199]   Number of violations = 83.
+   [ERROR DRT-1231] Pin front/reuse_cache/bank_write_enable\[4\]$_SDFF_PP0_/SI does not have access point
+   Error: eco.tcl, 164 DRT-1231
+
+No database was written. The pin belongs to a flop that the repair did not touch; the cells placed beside it took
+its last access point. The next form of the stage keeps every unchanged cell locked while the new ones are
+legalized, and takes the wires off the nets of any pin that the router reports without access before routing again.
+Two earlier tries of the stage stopped in the resizer (RSZ-0074, a tree from global routes on a net whose guide
+reached one of its two pins) and in a buffer insertion on a port net that the timer could not name (RSZ-3001); the
+stage was changed for each.
+
+Until the stage runs through, the detailed route is the final database: the stream, the views and the sign-off run
+are made from it (``FINAL_STAGE`` in ``flow/backend.mk``).

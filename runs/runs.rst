@@ -3,6 +3,10 @@ Runs
 
 Each row is a run that decided something. Times are in ps. A dash is a figure that the stage does not give.
 
+The RTL is frozen at commit 54345cc; on it the bench, coverage, mutants and both gate-level simulations pass. Later
+RTL changes need a reason from a report, a review or a failing test, and the die outline (253.80 x 126.90 um) is
+frozen with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -69,3 +73,39 @@ Each row is a run that decided something. Times are in ps. A dash is a figure th
      - -
      - 56% utilization, 6,663 hold cells
      - First clock tree and global route
+   * - 3db8483
+     - clock tree and global route
+     - -10.3 (func SS, after repair)
+     - -78
+     - +7.6 (FF)
+     - 0
+     - -
+     - 56% utilization, 7,008 hold cells
+     - First clock tree and global route (second section)
+   * - 3db8483
+     - detailed route
+     - -16.8 (func SS, sign-off)
+     - -114 (flow)
+     - -81.8 (bist FF, sign-off)
+     - 0
+     - 0 router violations
+     - 56% utilization, 492 mm of wire
+     - Detailed routing and the routed repair
+   * - f02a86f
+     - routed repair stage, stopped in the router (DRT-1231)
+     - -
+     - -
+     - -
+     - 0
+     - 83 after two router iterations
+     - 577 hold buffers, 11 port buffers added
+     - Detailed routing and the routed repair
+   * - f02a86f
+     - whole sign-off run on the detailed route
+     - -16.8 (func and bist SS)
+     - -114
+     - -81.8 (bist FF); func +4.5, shift +4.5
+     - 0
+     - 0 (DRC and router)
+     - 10,887 um2 cells, 56.5% utilization, 1.94% drop
+     - First whole sign-off run

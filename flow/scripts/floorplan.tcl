@@ -37,16 +37,13 @@ puts [format "synthesized: %d cells, %d logic cells (no buffers or ties), %d flo
 puts [format "synthesized: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # outline
-# the core holds cells and macros at the starting utilization, inside a die of 2:1 with the
-# long side south. The die height H solves (2H - 2m)(H - 2m) = core area for a margin m of
-# a whole number of rows and sites.
-set utilization 0.52
+# the outline is frozen with the RTL: a die of 2:1 with the long side south around a core of
+# 454 rows, which held the frozen RTL's cells and macros at 52% when it was first sized from
+# them. The margin is a whole number of rows and the core width a whole number of sites.
 set row_height [expr {round(0.270 * $dbu)}]
 set site_width [expr {round(0.054 * $dbu)}]
 set margin [expr {8 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_height [expr {454 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
 set core_width [expr {($die_width - 2 * $margin) / $site_width * $site_width}]

@@ -1,0 +1,79 @@
+First whole sign-off run
+========================
+
+``signoff run signoff/tessellator_backend.toml -j 8 --record`` ran on the detailed route of commit f02a86f (RTL of
+54345cc), streamed to GDS, in 30 minutes. It judged every check in ``func``, ``bist`` and ``shift`` at SS, TT and FF.
+The routed repair stage had stopped in the router (``runs/routing.rst``), so the detailed route stands in for the
+final database. Paths through the macros rest on their typical-only Liberty and are estimates.
+
+.. code-block:: text
+
+   open     slack        setup/func/SS -0.016767 ns, front/evaluator/second_weight_e1[9]$_SDFF_PN0_/QN to
+                         front/evaluator/sum_z/partial_register[34]$_DFF_P_/D; 16 of 18749 endpoints miss
+                         hold/bist/FF -0.081831 ns, row_half[1].memory/collar/macro_address[5]$_DFF_P_/QN to
+                         row_half[1].memory/low_half/waddr_in[5]; 1244 of 18998 endpoints miss
+   open     clocks       port_skew/func/SS/clk 0.082682 ns (at most 0.04715), back/triangle_output/triangle_valid
+                         at 0.3936, mean 0.3109; 18 of 880 port registers over
+                         slew/func/TT 62.099 ps (at most 60), back/part_stage_3/out_data[54]$_DFF_P_/CLK
+   open     electrical   slew/func/SS 6 pins over; worst front/evaluator/sum_x/second_product/_1755_/C 0.3203 ns
+                         port_buffers 10 ports meet logic with no buffer or pad between: scan_in[2], scan_out[10], ...
+   SIGNOFF FAIL tessellator_backend (not signed off): 6 passed; failed: gatesim, size, equiv, rtl, structure,
+   crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+   exceptions, record; open: slack, clocks, electrical
+
+Every check listed as failed failed only on its pending row: the rows written before a routed database existed,
+under which nothing failed any more. Their own items all passed: gate-level simulation of the synthesized and the
+final netlist, size, equivalence of the two netlists, the final netlist against the RTL, structure, crossings,
+placement, macros, grid, routing (no router violation, no open or short), antenna, power, drop, DRC, LVS, corners,
+parasitics, SDC, constraints, exceptions and the record. The pending file now holds the open items alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS / TT / FF
+     - -16.8 / +189.1 / +277.7 ps
+   * - hold slack, func SS / TT / FF
+     - +6.8 / +11.5 / +4.5 ps
+   * - hold slack, bist SS / TT / FF
+     - -75.6 / -79.0 / -81.8 ps
+   * - hold slack, shift SS / TT / FF
+     - +6.0 / +11.5 / +4.5 ps
+   * - clock arrival, mean at the registers (SS)
+     - ``clk`` 310.9 ps, ``apb_clk`` 80.9 ps
+   * - clock skew, port skew, clock slew
+     - 153.5 ps, 83.2 ps, 62.1 ps
+   * - power at TT on the workload
+     - 189.8 mW, of which the macros 164.7 mW (the specification's per-macro figures), clock 6.4 mW, leakage
+       2.8 mW
+   * - static drop
+     - 1.94% (13.6 mV), limit 2.5%
+   * - DRC
+     - 0 markers in judged rules; 46,493 in 16 rules that stock blocks break too; 68 of 338 windows checked
+   * - placement
+     - die 253.80 x 126.90 um, core 249.48 x 122.58 um, 81,150 cells placed, 56.5% utilization
+   * - routing
+     - 492 mm of wire, 803,413 vias, no router violation
+   * - synthesis
+     - 74,848 cells, 63,852 without buffers and ties, 8,647 registers
+   * - coverage, mutants
+     - 100% of lines and branches; 86.7% of 30 and 80% of 20 in control logic
+   * - bench
+     - 0.9891 triangles per cycle; BIST 2,579 cycles
+   * - exceptions
+     - 29, covering 533 endpoints
+
+``runs/signoff.csv`` holds the recorded figures.
+
+Diagnosis and next steps.
+
+* Setup at SS misses by 16.8 ps on the evaluator's partial-product registers. The repair stage resized for it.
+* bist hold misses because the earlier stages repaired bist hold through a timer that passes no clock through the
+  collars' clock gates (``runs/routing.rst``). The clock tree and global route stages are to repair hold with
+  ``bist_mode`` free, as the repair stage does.
+* Port skew: the stream ports' registers spread from 0.23 to 0.39 ns at SS around a mean of 0.31 ns, against a
+  window of 47 ps. They sit on many leaves of a tree whose skew is 150 to 280 ps; they need leaves of their own,
+  balanced to each other.
+* The slew misses (320.3 against 320 ps, and 62.1 against 60 ps on one clock pin) and the scan port buffers are
+  small, and the repair stage covers the data side of them.

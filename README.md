@@ -6,35 +6,42 @@ hashed cache, and sets up the three edges, depths and bounding box of every tria
 flat ASAP7 block with 21 SRAM macros, memory BIST on every macro and full scan, at 943 ps (1.06 GHz) at the slow
 corner. The specification is `doc/specification.rst` and the port and register reference is `doc/interface.rst`.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture shows the placed design: the vertex-cache banks in the west against the north edge, the patch table in
-the center and the row-buffer macros in the east, with the port registers along the south edge.
+The picture shows the routed design on M4 to M7 (M4 gold, M5 blue, M6 red, M7 green, power straps included): the
+vertex-cache banks in the west against the north edge, the patch table in the center and the row-buffer macros in
+the east, with the port registers along the south edge.
 
 ## Status
 
-The RTL is complete at full size, the bench passes, and the flow reaches a detailed-placed database with scan
-stitched that meets 943 ps with ideal clocks. A first clock tree and global route ran without overflow and miss setup
-by 51 ps (`runs/clock_tree.rst`). On the placed database the project's own checks, and sign-off's crossings and
-structure checks, pass. Detailed routing, GDS and the full sign-off run are not done yet, so the design is not signed
-off. Every open item stands in `signoff/pending`.
+The design is routed and streamed to GDS, and a whole `signoff run` has judged it in every mode and corner
+(`runs/signoff.rst`). It is not signed off: setup at SS misses by 16.8 ps, bist-mode hold on the collar paths misses
+by up to 81.8 ps, the stream ports' registers spread wider than the port skew window, and a few slews and ten scan
+port buffers remain. Every other check passes, DRC, LVS, drop, equivalence and gate-level simulation among them.
+The routed repair stage, which buffers the scan ports and repairs bist hold, stops in the router (`runs/routing.rst`),
+so the detailed route stands in for the final database. Every open item stands in `signoff/pending`.
+
+The RTL is frozen at commit 54345cc. Later RTL changes need a reason from a report, a review or a failing test. The
+outline is frozen with it: a die of 253.80 x 126.90 um around a core of 454 rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, func and bist | 943 ps | placed, ideal clock: WNS +1.1 ps, TNS 0 | 54c0901 |
-| setup at SS after the clock tree | 943 ps | global route: WNS -51.4 ps, TNS -0.97 ns (an estimate: typical-only macro views) | 9c5b09a |
-| hold at FF | 0 ps | global route: WNS -7.5 ps, one endpoint | 9c5b09a |
-| hold cells | about 3,000 | 6,663 | 9c5b09a |
-| throughput, factor-16 stream | at least 0.98 triangles per cycle | 0.9891 | 9552c14 |
-| latency, last point to triangle | at most 18 cycles | at most 16 in every bench run | 9552c14 |
-| BIST, all 21 macros in one pass | at most 4,000 cycles | 2,579 | 9552c14 |
-| cells | about 50,000 (limit 100,000) | 75,086 at synthesis (64,098 without buffers and ties) | 9552c14 |
-| outline | 2:1, long side south | 254.34 x 127.17 um die | 54c0901 |
-| utilization at the floorplan | 52% | 51.9% | 54c0901 |
-| scan | 16 chains within 5% | 16 chains of 539 to 540 cells, 4 lockup latches | 54c0901 |
-| mutants | 85% of 30, 70% of 20 in control | passed, 9 survivors listed in `runs/verification.rst` | 9552c14 |
-| SLVT share | at most 35% of cells | 0% on the placed database (no final netlist yet) | 54c0901 |
-| static IR drop | at most 2.5% per rail | not measured yet | |
+| core clock at SS, func and bist | 943 ps | WNS -16.8 ps, 16 endpoints (sign-off, routed; an estimate: typical-only macro views) | f02a86f |
+| hold, every mode and corner | 0 ps | func +4.5 ps, shift +4.5 ps, bist -81.8 ps at FF on 1,244 endpoints | f02a86f |
+| port registers at the mean clock arrival | within 47 ps | 18 of 880 beyond it, worst +82.7 ps | f02a86f |
+| hold cells on macro inputs | about 3,000 | about 185 (7,008 hold cells in all, about 4,650 of them on scan paths) | 3db8483 |
+| throughput, factor-16 stream | at least 0.98 triangles per cycle | 0.9891 | 54345cc |
+| latency, last point to triangle | at most 18 cycles | at most 16 in every bench run | 54345cc |
+| BIST, all 21 macros in one pass | at most 4,000 cycles | 2,579 on the RTL and on the routed netlist | f02a86f |
+| cells | about 50,000 (limit 100,000) | 74,848 at synthesis (63,852 without buffers and ties); 81,150 placed | f02a86f |
+| outline | 2:1, long side south | 253.80 x 126.90 um die | f02a86f |
+| utilization | 52% at the floorplan | 52.1% at the floorplan, 56.5% routed | f02a86f |
+| scan | 16 chains within 5% | 16 chains of 539 to 540 cells, 4 lockup latches; shift simulation passes on the routed netlist | f02a86f |
+| coverage | 90% of lines and branches | 100% and 100% | f02a86f |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% and 80%, 8 survivors listed in `runs/verification.rst` | 54345cc |
+| SLVT share | at most 35% of cells | 2.6% | f02a86f |
+| static IR drop | at most 2.5% per rail | 1.94% (power 189.8 mW at TT, an estimate: typical-only macro views) | f02a86f |
+| DRC, LVS | clean | clean | f02a86f |
 
 Figures on macro paths rest on the macros' typical-only Liberty, derated as the specification states, and are
 estimates.
@@ -46,16 +53,20 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench and its mutants, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: the bench, coverage and mutants, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth` | synthesis (ORFS, synthesis only) |
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
-| `make cts`, `make route`, `make gds` | clock tree with setup and hold repair, global and detailed routing with fill, and the GDS stream (detailed routing and GDS not run yet) |
-| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels (on the placed database until a routed one exists) |
+| `make cts`, `make global-route`, `make route` | clock tree with setup and hold repair, global route with repair, and detailed routing with fill |
+| `make eco` | the routed repair stage (stops in the router at present) |
+| `make gds`, `make views` | the GDS stream, and the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels |
+| `make signoff` | every stage from the checkout to GDS, the views, `signoff run` and the own checks (hours; outside CI) |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
 Each stage writes its database to `build/tessellator_backend/` and is redone only when the content of its inputs
-changes. `NUM_CORES` sets the thread count (4 by default).
+changes. `NUM_CORES` sets the thread count up to global route (6 by default); detailed routing and the repair stage
+run at 10. The placer and router split their work by thread, so a stage repeats exactly only at the same count.
 
 ## Layout of the repository
 
@@ -66,7 +77,7 @@ changes. `NUM_CORES` sets the thread count (4 by default).
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | one SDC for each mode (`func`, `bist`, `shift`) |
 | `flow/` | the ORFS synthesis settings and the Tcl stages of the flow |
-| `tools/` | the floorplan and scan target check and the project's own checks |
+| `tools/` | the floorplan and scan target check, the project's own checks and the scan chain list generator |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, integration notes with the BIST map, design review |
+| `doc/` | specification, interface, integration notes with the BIST map and the hand-off views, the scan chain list (generated), design review |
 | `runs/` | run table and records |
