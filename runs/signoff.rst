@@ -77,3 +77,8 @@ Diagnosis and next steps.
   balanced to each other.
 * The slew misses (320.3 against 320 ps, and 62.1 against 60 ps on one clock pin) and the scan port buffers are
   small, and the repair stage covers the data side of them.
+
+Hand-off views. ``make views`` at commit 1952202 built all ten views from the same routed database in 12 minutes:
+the GDS, the LEF abstract, the netlist, the two SPEF files, the SS and FF timing models (each in a session of its
+own) and the SDC of each mode. The models differ as their corners should: ``triangle_valid`` leaves 504 ps after the
+``clk`` pin at SS and 296 ps at FF with the lightest load, the block's clock insertion included.
