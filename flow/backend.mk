@@ -4,9 +4,8 @@ export FAST_LIB_FILES
 
 BACKEND := flow/scripts/corners.tcl $(COMMON)
 
-# the database that is streamed, pictured and handed off. The routed repair stage stops in the
-# router with a pin left without access (DRT-1231), so the detailed route stands in for it.
-FINAL_STAGE := 5_2_detail_route
+# the database that is streamed, pictured and handed off: the routed repair stage's
+FINAL_STAGE := 6_final
 
 .PHONY: cts global-route route eco gds
 cts: $(BUILD)/4_1_cts.odb
@@ -19,7 +18,7 @@ gds: $(BUILD)/$(FINAL_STAGE).gds
 $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_2_detail_route,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
-$(eval $(call stamp,6_final,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl $(BACKEND) $(SDC_FILE) constraints/bist.sdc))
+$(eval $(call stamp,6_final,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,$(FINAL_STAGE)_gds,$(BUILD)/$(FINAL_STAGE).stamp))
 
 $(eval $(call stage,4_1_cts,3_3_detail_place,flow/scripts/clock_tree.tcl))

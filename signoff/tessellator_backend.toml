@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/tessellator_backend/1_synth.v"
-odb = "build/tessellator_backend/5_2_detail_route.odb"
-gds = "build/tessellator_backend/5_2_detail_route.gds"
+odb = "build/tessellator_backend/6_final.odb"
+gds = "build/tessellator_backend/6_final.gds"
 
 [[mode]]
 name = "func"

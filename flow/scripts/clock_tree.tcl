@@ -32,6 +32,159 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# delay chains
+# to balance levels the tree builder puts chains of single-load buffers ahead of its shallower
+# subtrees, counting levels rather than delay. The first tree clocked the ungated registers,
+# five chain buffers down, 80 to 130 ps after the gated ones, and the port registers among
+# them broke the port skew limit. Each chain is therefore shortened until the mean arrival of
+# the registers below it comes nearest the mean of all other registers of its clock: once
+# here, and once more after the macros hang on the tree.
+
+# odb escapes the brackets of instance names, which the timer's patterns then read literally
+proc clock_arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# the clock net that an instance drives, or NULL
+proc clock_output { instance } {
+  foreach output [$instance getITerms] {
+    set net [$output getNet]
+    if { [$output isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# clock pins of the registers below a net, through buffers and clock gates
+proc registers_below { net } {
+  set pins {}
+  set nets [list $net]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach load [[lindex $nets $i] getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set instance [$load getInst]
+      set output [clock_output $instance]
+      if { $output ne "NULL" } {
+        lappend nets $output
+      } elseif { [[$instance getMaster] isSequential] && ![[$instance getMaster] isBlock] } {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
+proc shorten_delay_chains { root_net clock_buffers } {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [registers_below $root_net] {
+    dict set arrivals $pin [clock_arrival $pin]
+  }
+  set total [tcl::mathop::+ {*}[dict values $arrivals]]
+  set count [dict size $arrivals]
+
+  # a chain's bottom net has a buffer driver whose input net has that buffer as its only load
+  set chains {}
+  set nets [list $root_net]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    set net [lindex $nets $i]
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [clock_output [$load getInst]] ne "NULL" } {
+        lappend nets [clock_output [$load getInst]]
+      }
+    }
+    set chain [list $net]
+    while { 1 } {
+      set driver [[lindex $chain end] getFirstOutput]
+      if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers } {
+        break
+      }
+      set input_net [[[$driver getInst] findITerm A] getNet]
+      lappend chain $input_net
+      if { [llength [$input_net getITerms]] != 2 } {
+        break
+      }
+    }
+    # the bottom net itself must not be a link of a longer chain: it has more than one load,
+    # or a load that is not a buffer
+    set loads {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
+    }
+    set link [expr { [llength $loads] == 1
+                     && [[[[lindex $loads 0] getInst] getMaster] getName] in $clock_buffers }]
+    if { [llength $chain] >= 3 && !$link } {
+      lappend chains $chain
+    }
+  }
+
+  # chains are taken from the root down; one below a shortened chain keeps its buffers, since
+  # its registers' arrivals have already moved.
+  set moved {}
+  foreach chain $chains {
+    set bottom [lindex $chain 0]
+    set below [registers_below $bottom]
+    if { [llength $below] == 0 || [llength $below] == $count } {
+      continue
+    }
+    if { [dict exists $moved [lindex $below 0]] } {
+      puts "chain above [$bottom getName] kept: a chain above it was shortened"
+      continue
+    }
+    set sum 0.0
+    foreach pin $below {
+      set sum [expr { $sum + [dict get $arrivals $pin] }]
+    }
+    set mean [expr { $sum / [llength $below] }]
+    set target [expr { ($total - $sum) / ($count - [llength $below]) }]
+    set bottom_arrival [clock_arrival [$bottom getFirstOutput]]
+    set best 0
+    set best_error [expr { abs($mean - $target) }]
+    for { set k 1 } { $k < [llength $chain] } { incr k } {
+      set tap_driver [[lindex $chain $k] getFirstOutput]
+      if { $tap_driver eq "NULL" } {
+        continue
+      }
+      set error [expr { abs($mean - ($bottom_arrival - [clock_arrival $tap_driver]) - $target) }]
+      if { $error < $best_error } {
+        set best $k
+        set best_error $error
+      }
+    }
+    puts [format "chain above %s: %d buffers, %d registers at %.1f ps, the others at %.1f ps, %d buffers taken out" \
+      [$bottom getName] [expr { [llength $chain] - 1 }] [llength $below] $mean $target $best]
+    if { $best == 0 } {
+      continue
+    }
+    foreach pin $below {
+      dict set moved $pin 1
+    }
+    set tap [lindex $chain $best]
+    foreach load [$bottom getITerms] {
+      if { [$load isInputSignal] } {
+        $load disconnect
+        $load connect $tap
+      }
+    }
+    for { set k 0 } { $k < $best } { incr k } {
+      set net [lindex $chain $k]
+      set driver [[$net getFirstOutput] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+shorten_delay_chains [[$block findBTerm clk] getNet] $clock_buffers
+
 # macros on the register tree
 # a macro clock pin loads 25 fF, and the ungated leaf buffers stand 40 to 80 um from the
 # vertex banks, where a leaf net with the macros on it ran 150 ps late. Each macro therefore
@@ -124,7 +277,7 @@ foreach entry $macro_clock_pins {
   $driver setPlacementStatus PLACED
   $pin connect $net
   dict set macro_buffers [$macro getName] $net
-  dict set macro_feeds [$macro getName] [list $feeder $taps $level]
+  dict set macro_feeds [$macro getName] [list $feeder [lmap tap $taps { $tap getName }]]
   dict lappend macro_buffers_pins [$macro getName] $pin
   puts [format "%s on clkbuf_macro_%d, fed beside %s, %.1f um away" [$macro getName] $index \
     [[$nearest getInst] getName] [expr { $best_distance / 1000.0 }]]
@@ -137,11 +290,6 @@ detailed_placement
 # input moves up or down the tree levels by the measured difference, twice.
 set ::clock_tree_built 1
 read_constraints
-# odb escapes the brackets of instance names, which the timer's patterns then read literally
-proc clock_arrival { iterm } {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
 
 # registers within a few cells ahead of a macro's inputs, through its collar muxes
 proc launching_registers { macro } {
@@ -175,10 +323,39 @@ proc launching_registers { macro } {
   return [dict values $registers]
 }
 
-for { set round 1 } { $round <= 2 } { incr round } {
+# the tree levels above a macro's nearest leaf, by name, since a shortened chain takes nets
+# away: the walk starts again from the lowest of them that is left
+proc tap_nets { names } {
+  global clock_buffers
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      break
+    }
+  }
+  set taps [list $net]
+  while { 1 } {
+    set tap_driver [[lindex $taps end] getFirstOutput]
+    if { $tap_driver eq "NULL" || [[[$tap_driver getInst] getMaster] getName] ni $clock_buffers } {
+      break
+    }
+    lappend taps [[[$tap_driver getInst] findITerm A] getNet]
+  }
+  return $taps
+}
+
+proc balance_macro_feeds { round } {
+  global macro_feeds macro_buffers_pins
+  set block [ord::get_db_block]
   estimate_parasitics -placement
   dict for { name feed } $macro_feeds {
-    lassign $feed feeder taps level
+    lassign $feed feeder tap_names
+    set taps [tap_nets $tap_names]
+    set level [lsearch -exact $taps [[$feeder findITerm A] getNet]]
+    if { $level < 0 } {
+      error "the feeder of $name is off the tree levels above its leaf"
+    }
     set macro [$block findInst $name]
     set launch {}
     foreach register [launching_registers $macro] {
@@ -209,15 +386,32 @@ for { set round 1 } { $round <= 2 } { incr round } {
         set best_level $k
       }
     }
-    puts [format "round %d: %s at %.1f ps, its launching registers at %.1f ps (%d), tap level %d to %d" \
+    puts [format "round %s: %s at %.1f ps, its launching registers at %.1f ps (%d), tap level %d to %d" \
       $round $name $arrival $target [llength $launch] $level $best_level]
     if { $best_level != $level } {
       [$feeder findITerm A] disconnect
       [$feeder findITerm A] connect [lindex $taps $best_level]
-      dict set macro_feeds $name [list $feeder $taps $best_level]
+      # the feeder stands beside the buffer through which its tap continues towards the leaf,
+      # so that the tap net gains a short stub and the feeder drives the long wire
+      if { $best_level > 0 } {
+        set beside [[[lindex $taps [expr { $best_level - 1 }]] getFirstOutput] getInst]
+        $feeder setLocation {*}[$beside getLocation]
+      }
     }
+    dict set macro_feeds $name [list $feeder [lmap tap $taps { $tap getName }]]
   }
 }
+
+balance_macro_feeds 1
+balance_macro_feeds 2
+
+estimate_parasitics -placement
+shorten_delay_chains [[$block findBTerm clk] getNet] $clock_buffers
+
+# the macros below a shortened chain moved with its registers, those elsewhere did not, and
+# each macro's launching registers may lie on either side, so the balance is measured twice more
+balance_macro_feeds 3
+balance_macro_feeds 4
 
 # propagated clocks
 estimate_parasitics -placement
@@ -233,15 +427,7 @@ report_corner_slack "tree built"
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set muxes [collar_muxes]
 set cells_before [llength [$block getInsts]]
-repair_around_collars $muxes
-
-# bist mode
-# the collars hand the macros to the bist controllers here, and those paths, which the
-# functional constraints switch off, need their own hold delay. The bist constraints differ
-# from the functional ones only in the value of bist_mode, so they are read over them.
-read_constraints bist
-repair_around_collars $muxes
-read_constraints func
+repair_both_modes $muxes
 puts "cells added by repair: [expr { [llength [$block getInsts]] - $cells_before }]"
 
 detailed_placement

@@ -114,3 +114,18 @@ proc repair_around_collars { muxes } {
   unset_dont_touch $muxes
   repair_timing -hold -hold_margin 10
 }
+
+# both modes
+# with bist_mode held at 1 the collars' clock gates see an enable held at 1, and the timer then
+# passes no clock through them (an ICG with ENA held high passes no edge in OpenSTA), so the
+# bist constraints would leave the collar registers untimed. The functional constraints differ
+# from the bist ones only in the value of bist_mode, so hold is repaired once more with
+# bist_mode free, over the paths of both modes. Setup is not: with bist_mode free the timer
+# also joins paths that neither mode has, 540 ps long at the vertex banks' data pins.
+proc repair_both_modes { muxes } {
+  read_constraints func
+  repair_around_collars $muxes
+  unset_case_analysis [get_ports bist_mode]
+  repair_timing -hold -hold_margin 10
+  read_constraints func
+}

@@ -97,21 +97,33 @@ read_extracted [file rootname $::env(INPUT_DB)].spef
 
 repair_design
 set muxes [collar_muxes]
-repair_around_collars $muxes
+repair_both_modes $muxes
 
-# bist mode hold
-# with bist_mode held at 1 the collars' clock gates see an enable held at 1, and the timer
-# then passes no clock through them, so the bist constraints leave the collar registers
-# untimed. Hold is therefore repaired with bist_mode free, over the paths of both modes.
-read_constraints func
-unset_case_analysis [get_ports bist_mode]
-repair_timing -hold -hold_margin 10
-read_constraints func
+# legalization
+# only new and resized cells move: the others are locked while the placer runs, so that the
+# routed wiring around them stays valid, and are set back to placed afterwards.
+set locked {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if { [$instance getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 0] eq [$instance getMaster] } {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+puts "cells locked through legalization: [llength $locked]"
 detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
 
 # rerouted nets
-# every net on a new, moved or resized cell loses its wires, and the router rebuilds them
-# from the new global route.
+# the nets on new, moved or resized cells, and those of removed buffers, are the change.
+# Rerouted alone, on a database that kept the other wires, they left the router with 52
+# shorts and spacing violations beside the new cells, on wires of nets that it did not
+# reroute (runs/routing.rst). Every signal and clock wire is therefore removed, and the
+# router builds all of them again from a fresh global route, around the placement as
+# changed.
 set touched {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
@@ -122,29 +134,27 @@ foreach instance [$block getInsts] {
   foreach pin [$instance getITerms] {
     set net [$pin getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-# a removed buffer leaves its nets joined, so they are rerouted too
 dict for { name nets } $nets_before {
   if { [$block findInst $name] ne "NULL" } {
     continue
   }
   foreach net_name $nets {
-    set net [$block findNet $net_name]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched $net_name $net
-    }
+    dict set touched $net_name 1
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+puts "nets changed: [dict size $touched]"
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
-puts "nets to reroute: [dict size $touched]"
+puts "wires removed: $unrouted nets"
 
 global_route -verbose
 
@@ -160,12 +170,17 @@ check_placement -verbose
 global_connect
 check_supply
 
+# detailed routing
+# the router's count of violations is read from the router itself; a database with any left
+# is written under another name, for the diagnosis, and the stage fails.
 set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+set violations [detailed_route_num_drvs]
 puts "router violations after the change: $violations"
+if { $violations > 0 } {
+  write_db [file rootname $::env(OUTPUT_DB)]_unclean.odb
+  error "$violations violations left by the router"
+}
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(OUTPUT_DB)

@@ -26,13 +26,7 @@ report_corner_slack "global route"
 # repair on routed parasitics
 set muxes [collar_muxes]
 repair_design
-repair_around_collars $muxes
-
-# bist mode
-# the bist constraints differ from the functional ones only in the value of bist_mode.
-read_constraints bist
-repair_around_collars $muxes
-read_constraints func
+repair_both_modes $muxes
 
 global_route -start_incremental
 detailed_placement
