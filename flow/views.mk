@@ -59,8 +59,10 @@ scan-chain-list:
 # command and the project's own checks run. Each step leaves a verdict and the run goes on
 # past a failed step, except that the views and own checks wait for a final database, which
 # an older database left by a failed stage must not stand in for.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_STEPS := build/signoff_full_steps
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -74,7 +76,7 @@ signoff:
 	  elif $(MAKE) -k views scan-chain-list; \
 	  then echo "hand-off views passed" > $(SIGNOFF_STEPS)/2_views.verdict; \
 	  else echo "hand-off views failed" > $(SIGNOFF_STEPS)/2_views.verdict; fi
-	if signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_STEPS)/signoff.log; \
+	if signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_STEPS)/signoff.log; \
 	  then echo "sign-off command gave $$(tail -n 1 $(SIGNOFF_STEPS)/signoff.log)" > $(SIGNOFF_STEPS)/3_signoff.verdict; \
 	  else echo "sign-off command failed with $$(tail -n 1 $(SIGNOFF_STEPS)/signoff.log)" > $(SIGNOFF_STEPS)/3_signoff.verdict; fi
 	if ! grep -q ' passed$$' $(SIGNOFF_STEPS)/1_layout.verdict; \

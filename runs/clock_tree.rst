@@ -128,3 +128,77 @@ count of chains that end on each kind of pin was read from the database by follo
 its loads. The plan's budget of 3,000 on macro inputs is therefore met with room. The scan paths are the largest
 part: chains are stitched by placement before the tree, and neighbours in a chain can sit 280 ps apart in clock
 arrival. Reordering the chains by clock leaf after the tree would remove most of them, and is not done.
+
+Third clock tree: delay chains and feeders
+------------------------------------------
+
+Commit e00e357 (RTL of 54345cc) rebuilt the layout from the floorplan with six threads. Sign-off on the second
+tree's routed database (``runs/signoff.rst``) found the stream port registers up to 82.7 ps after the mean arrival
+of the port registers, 35 ps outside the window of 5% of the period. Those registers are ungated, and a report of
+every leaf of the second tree (mean sink arrival at SS with placement parasitics) gave the cause. The tree builder
+balances levels, not delay: it put a chain of five single-load buffers ahead of the ungated register tree, whose 248
+registers then sat at 420 to 434 ps against about 290 to 340 ps for the gated ones. The macro feeders made it
+worse. Each feeder stood beside its macro's nearest leaf buffer, so a feeder moved up the tree hung a wire of up to
+96 um on a high tree net: one BUFx12 drove 16 such feeders and took 52 ps where its neighbours took 25 to 30.
+
+The tree stage therefore does two more things.
+
+* Delay chains. Each chain of single-load buffers is shortened until the mean arrival of the registers below it is
+  nearest the mean of the clock's other registers: once after the tree is built, and once after the macros join it.
+* Feeder place. A feeder that moves up the tree stands beside the buffer through which its tap continues toward the
+  leaf, so the tap net gains a stub and the feeder drives the long wire.
+
+.. code-block:: text
+
+   chain above clknet_leaf_5_clk: 2 buffers, 87 registers at 372.2 ps, the others at 340.9 ps, 1 buffers taken out
+   chain above clknet_0_clk_regs: 7 buffers, 248 registers at 357.1 ps, the others at 340.7 ps, 1 buffers taken out
+   chain above delaynet_27_clk: 5 buffers, 248 registers at 361.4 ps, the others at 340.8 ps, 1 buffers taken out
+   round 4: vertex_bank\[0\].memory/high_half at 345.9 ps, its launching registers at 338.6 ps (45), tap level 2 to 2
+   round 4: vertex_bank\[1\].memory/high_half at 366.8 ps, its launching registers at 344.5 ps (46), tap level 1 to 1
+   round 4: patch_table/table_macro at 340.6 ps, its launching registers at 327.1 ps (247), tap level 1 to 1
+
+With the feeders beside their taps, the ungated registers came within 21 ps of the others before the second
+shortening, where the second tree had them 80 ps late. After four rounds of the feeder balance the sixteen
+vertex-bank macros are clocked from 1.8 ps before to 32.4 ps after their launching registers, and the patch table
+13.5 ps after.
+
+The tree stage's bist-mode hold repair now runs with ``bist_mode`` free, as the routed repair stage does: it
+inserted 323 buffers, where the earlier form, blind to the collar clock gates, found one endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, ps
+     - after the tree
+     - after its repair
+     - global route
+     - after repair at global route
+   * - SS setup WNS
+     - -123.5
+     - +5.6
+     - -59.5
+     - -9.0
+   * - SS hold WNS
+     - -71.1
+     - +9.6
+     - -13.9
+     - +13.0
+   * - FF hold WNS
+     - -42.6
+     - +2.2
+     - -1.8
+     - +3.6
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 5707 hold buffers.
+   [INFO RSZ-0032] Inserted 323 hold buffers.
+   SLVT share 0.3% (245 of 74955 cells)
+   hold cells: 6030
+   Design area 17172 um^2 56% utilization.
+
+Global route has no overflow (20.9% of the resources, M2 36.3%) and 622 mm of wire; its repair left the evaluator's
+``sum_z/partial_register[34]`` at -9.0 ps (-10.3 on the second tree), 6,358 hold cells and 0.6% SLVT.
+
+Hold cells fell from 7,008 to 6,030 at the tree stage with the tighter tree. The scan paths still take most of them, since the
+chains are stitched by placement before the tree; reordering them by clock leaf is not done.

@@ -107,3 +107,39 @@ stage was changed for each.
 
 Until the stage runs through, the detailed route is the final database: the stream, the views and the sign-off run
 are made from it (``FINAL_STAGE`` in ``flow/backend.mk``).
+
+Routed repair stage, second form
+--------------------------------
+
+The stage took the form named above and ran, outside make, on the same routed database of f02a86f with eight
+threads: 81,149 unchanged cells locked while the placer legalized the new ones, 1,373 changed nets rerouted (2,678
+before the lock), and on DRT-1231 the wires of every net on the named cell taken off and the router started again.
+
+.. code-block:: text
+
+   cells locked through legalization: 81149
+   nets to reroute: 1373
+   [INFO DRT-0199]   Number of violations = 682.
+   [INFO DRT-0199]   Number of violations = 60.
+   [ERROR DRT-1231] Pin front/reuse_cache/bank_write_enable\[4\]$_SDFF_PP0_/SI does not have access point
+   attempt 1: no access to front/reuse_cache/bank_write_enable\[4\]$_SDFF_PP0_/SI, the nets of ... are routed again
+   [INFO DRT-0199]   Number of violations = 52.
+   Viol/Layer          M1     M2     M3     V3     V5
+   CutSpcTbl            0      0      0      1      1
+   Metal Spacing        0      0      5      0      0
+   Min Area             2      0      0      0      0
+   Short                2     33      2      0      0
+   eolKeepOut           0      6      0      0      0
+
+The same pin stopped the router again, in the same iteration, although the cell and its neighbours had not moved.
+The second attempt ran through, but 52 violations stayed unchanged from its third iteration to its last. The
+router's report names in each a new net of the repair against a net whose wires were kept, for example
+``table_write_data[151]`` against ``net22575`` on M2: the router mends the nets that it routes and leaves kept
+wires where they lie. No database was written: the router command ran inside ``tee``, which passed
+``$drc_report`` unsubstituted, so the report went to a file of that literal name and the stage stopped when it
+could not open the report that it expected.
+
+The stage now takes the wires off every net after the repair and routes the whole design again from a fresh global
+route, around the placement as changed (the unchanged cells still locked), so that no kept wire meets a new cell.
+It reads the violation count from the router itself, and a database with any left is written aside as
+``6_final_unclean.odb`` for diagnosis while the stage fails.
