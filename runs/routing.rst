@@ -143,3 +143,33 @@ The stage now takes the wires off every net after the repair and routes the whol
 route, around the placement as changed (the unchanged cells still locked), so that no kept wire meets a new cell.
 It reads the violation count from the router itself, and a database with any left is written aside as
 ``6_final_unclean.odb`` for diagnosis while the stage fails.
+
+Third full pass: detailed route and routed repair
+-------------------------------------------------
+
+Commit e00e357 routed the third clock tree (``runs/clock_tree.rst``) with ten threads. Detailed routing took 35
+minutes and ended with no violations: 488 mm of wire and 796,309 vias. On its own extraction the flow read -12.6 ps
+of setup at SS and -8.1 ps of hold at FF.
+
+The repair stage, in the form described above, then ran through:
+
+.. code-block:: text
+
+   buffer on port scan_in[2] ... (12 scan ports)
+   [INFO RSZ-0094] Found 10 endpoints with setup violations.          (-12.589 to +5.857 on the routed parasitics)
+   [INFO RSZ-0032] Inserted 268 hold buffers.                         (func)
+   [INFO RSZ-0032] Inserted 25 hold buffers.                          (bist_mode free, 50 endpoints, worst +3.5)
+   cells locked through legalization: 80401
+   nets changed: 620
+   wires removed: 82277 nets
+   [INFO GRT-0096] Final congestion report: ... 20.95% ... 0 / 0 / 0
+   router violations after the change: 0
+   after the change slow setup worst slack -19.4 ps
+   after the change fast hold worst slack 0.9 ps
+   hold cells: 6651
+
+The second hold pass, with ``bist_mode`` free, found 50 endpoints and none below zero: the tree and global-route
+stages had already repaired the collar paths. The whole reroute took 36 minutes and left no violation, 490 mm of
+wire and 799,564 vias. It cost setup: the repair met +5.9 ps on the detailed route's parasitics, and the rerouted
+design reads -19.4 ps (TNS -40.1 ps) on the evaluator's ``sum_x`` partial-product registers. Six pins of one net in
+the evaluator's second product remain at 320.6 ps of slew against 320. Both stand open after this pass.

@@ -81,10 +81,15 @@ foreach port [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered_net
   } else {
-    $port disconnect
-    $port connect $buffered_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered_net
+    # the port keeps its net, which may carry the port's name, and the driver and any other
+    # loads move to the new net ahead of the buffer. Moving the port instead left a net of
+    # the port's name inside, which the netlist writer joined to the port, closing a loop.
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $buffered_net
+    }
+    [$buffer findITerm A] connect $buffered_net
+    [$buffer findITerm Y] connect $net
   }
   set box [$port getBBox]
   $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -97,6 +102,16 @@ read_extracted [file rootname $::env(INPUT_DB)].spef
 
 repair_design
 set muxes [collar_muxes]
+
+# setup margin
+# the whole design is routed again after the repair, and that reroute cost the evaluator's
+# partial-product paths 25 ps against the parasitics that the repair read (+5.9 ps before,
+# -19.4 ps after, runs/routing.rst). Those paths are repaired here to 30 ps, beyond the
+# 5 ps of the earlier stages.
+set_dont_touch $muxes
+repair_timing -setup -setup_margin 30
+unset_dont_touch $muxes
+
 repair_both_modes $muxes
 
 # legalization

@@ -58,10 +58,10 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
 | `make cts`, `make global-route`, `make route` | clock tree with setup and hold repair, global route with repair, and detailed routing with fill |
-| `make eco` | the routed repair stage (stops in the router at present) |
+| `make eco` | the routed repair stage: scan port buffers, setup, slew and hold repair in both modes, then the whole design routed again |
 | `make gds`, `make views` | the GDS stream, and the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels |
-| `make signoff` | every stage from the checkout to GDS, the views, `signoff run` and the own checks (hours; outside CI) |
+| `make signoff` | every stage from the checkout to GDS, the views, `signoff run` and the own checks (hours; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
 Each stage writes its database to `build/tessellator_backend/` and is redone only when the content of its inputs
