@@ -54,3 +54,24 @@ route that stands in for the final database, passed every check:
    BIST_NETLIST PASS
 
 The SLVT share is 2,117 of 81,150 standard cells. The same checks passed on the global route of commit 3db8483.
+
+On the final database
+---------------------
+
+``make own-checks CHECK_DESIGN=build/tessellator_backend/6_final.odb`` at commit e898497, on the routed repair
+stage's database, passed every check:
+
+.. code-block:: text
+
+   FOUR_STATE PASS: 544 core and 48 APB edges checked
+   slvt_share: 558 SLVT cells of 80713 standard cells
+   FIGURE slvt_share 0.0069
+   collar_levels: 16 macros, 224 address and enable pins, 1024 read data pins
+   FIGURE collar_levels 1
+   FIGURE scan_chains_failing 0
+   FIGURE bist_cycles 2579
+   BIST_NETLIST PASS
+
+All sixteen chains shift through the scan port buffers that the repair stage added. The deepest path from a
+register to a vertex-bank address pin is now nine cells, hold delay ahead of the collar mux included; the collar
+itself still adds one.

@@ -171,5 +171,34 @@ The repair stage, in the form described above, then ran through:
 The second hold pass, with ``bist_mode`` free, found 50 endpoints and none below zero: the tree and global-route
 stages had already repaired the collar paths. The whole reroute took 36 minutes and left no violation, 490 mm of
 wire and 799,564 vias. It cost setup: the repair met +5.9 ps on the detailed route's parasitics, and the rerouted
-design reads -19.4 ps (TNS -40.1 ps) on the evaluator's ``sum_x`` partial-product registers. Six pins of one net in
-the evaluator's second product remain at 320.6 ps of slew against 320. Both stand open after this pass.
+design read -19.4 ps (TNS -40.1 ps) on the evaluator's ``sum_x`` partial-product registers. Six pins of one net in
+the evaluator's second product stayed at 320.6 ps of slew against 320.
+
+A sign-off run on that database, stopped once these had shown, found the netlist's rtl check failing: a loop
+through ``scan_out[5]`` and one collar register whose next state differed from the RTL. The stage had moved the
+output port onto its new net and left the old net, named ``scan_out[5]`` and still loading a collar register's
+slew buffer, inside the block; the netlist writer joined that net to the port. The stage now keeps each output port
+on its own net and moves the driver and the other loads ahead of the buffer. It also repairs setup to a margin of
+30 ps before the reroute, against the 25 ps that the reroute had cost.
+
+Commit e898497 ran the stage again on the same detailed route:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 132 endpoints with setup violations.         (-12.589 to +29.033 at a 30 ps margin)
+   [INFO RSZ-0051] Resized 121 instances: 9 up, 0 up match, 0 down, 112 VT
+   [INFO RSZ-0032] Inserted 268 hold buffers.
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   cells locked through legalization: 80286
+   nets changed: 894
+   router violations after the change: 0
+   after the change slow setup worst slack -16.2 ps
+   after the change fast hold worst slack -1.5 ps
+   tns max -31.5
+   SLVT share 0.7% (558 of 75642 cells)
+   hold cells: 6651
+
+The reroute took 35 minutes, with 489 mm of wire and 799,587 vias. The margin did not carry through it: the
+partial-product paths moved by up to 45 ps against the parasitics that the repair read, and not by one amount.
+Setup at SS and hold at FF both miss after this pass; a reroute of only the changed nets, with the kept wires
+under new cells taken off too, is the next form to try, since it leaves the other paths' parasitics as they were.

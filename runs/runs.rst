@@ -109,3 +109,39 @@ frozen with it.
      - 0 (DRC and router)
      - 10,887 um2 cells, 56.5% utilization, 1.94% drop
      - First whole sign-off run
+   * - e00e357
+     - clock tree and global route, third tree
+     - -9.0 (func SS, after repair)
+     - -
+     - +3.6 (FF)
+     - 0
+     - -
+     - 56% utilization, 6,358 hold cells
+     - Third clock tree: delay chains and feeders
+   * - e00e357
+     - detailed route and routed repair stage, whole reroute
+     - -19.4 (func SS, flow)
+     - -40.1 (flow)
+     - +0.9 (FF, flow)
+     - 0
+     - 0 router violations
+     - 6,651 hold cells, 12 port buffers; netlist loop through ``scan_out[5]``
+     - Third full pass: detailed route and routed repair
+   * - e898497
+     - routed repair stage, 30 ps setup margin
+     - -16.2 (func SS, flow)
+     - -31.5 (flow)
+     - -1.5 (FF, flow)
+     - 0
+     - 0 router violations
+     - 6,651 hold cells, 0.7% SLVT
+     - Third full pass: detailed route and routed repair
+   * - e898497
+     - whole sign-off run on the final database
+     - -16.2 (func and bist SS)
+     - -31.5
+     - -1.5 (func and shift FF); bist +4.8
+     - 0
+     - 0 (DRC and router)
+     - 10,845 um2 cells, 56.3% utilization, 1.94% drop, port skew 32.9
+     - Sign-off on the routed repair stage

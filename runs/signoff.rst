@@ -82,3 +82,77 @@ Hand-off views. ``make views`` at commit 1952202 built all ten views from the sa
 the GDS, the LEF abstract, the netlist, the two SPEF files, the SS and FF timing models (each in a session of its
 own) and the SDC of each mode. The models differ as their corners should: ``triangle_valid`` leaves 504 ps after the
 ``clk`` pin at SS and 296 ps at FF with the lightest load, the block's clock insertion included.
+
+Sign-off on the routed repair stage
+===================================
+
+``signoff run signoff/tessellator_backend.toml -j 8 --record`` ran on the final database of commit e898497 (RTL of
+54345cc): the third clock tree, its detailed route, and the routed repair stage with the whole design routed again
+(``runs/clock_tree.rst``, ``runs/routing.rst``), streamed to GDS. It took 29 minutes and judged every check in
+``func``, ``bist`` and ``shift`` at SS, TT and FF. Paths through the macros rest on their typical-only Liberty and
+are estimates.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.016165 ns (at least 0), front/evaluator/second_weight_e1[15]$_SDFF_PN0_/QN to
+        front/evaluator/sum_x/partial_register[84]$_DFF_P_/D; 4 of 18749 endpoints miss
+   fail hold/func/FF: -0.001544 ns (at least 0), front/patch_input/descriptor_corners[94]$_DFF_P_/QN to
+        patch_table/table_macro/wd_in[94]; 2 of 18741 endpoints miss
+   fail hold/shift/FF: -0.001544 ns, the same path; 2 of 18255 endpoints miss
+   SIGNOFF FAIL tessellator_backend (not signed off): 25 passed; failed: slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` and ``electrical`` failed only on pending rows under which nothing failed any more: port skew, clock
+slew, data slew and the scan port buffers all pass, as does bist hold. Those rows are gone, and the pending file
+holds the setup miss at SS and the two hold endpoints at FF. Every other check passed: rtl (the loop of the first
+repair run is gone), gate-level simulation, equivalence, DRC, LVS, drop, power, crossings, routing, SDC,
+constraints and exceptions among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS / TT / FF
+     - -16.2 / +201.7 / +277.1 ps
+   * - hold slack, func SS / TT / FF
+     - +18.2 / +13.9 / -1.5 ps
+   * - hold slack, bist SS / TT / FF
+     - +18.2 / +13.9 / +4.8 ps
+   * - hold slack, shift SS / TT / FF
+     - +18.2 / +13.9 / -1.5 ps
+   * - clock arrival, mean at the registers (SS)
+     - ``clk`` 309.2 ps, ``apb_clk`` 79.1 ps
+   * - clock skew, port skew, clock slew
+     - 94.3 ps (153.5 before), 32.9 ps (83.2 before; limit 47), 53.3 ps (limit 60)
+   * - power at TT on the workload
+     - 189.5 mW, of which the macros 164.7 mW (the specification's per-macro figures), clock 6.3 mW, leakage
+       2.8 mW
+   * - static drop
+     - 1.94% (13.6 mV), limit 2.5%
+   * - DRC
+     - 0 markers in judged rules; 46,005 in 16 rules that stock blocks break too; 68 of 338 windows checked
+   * - placement
+     - die 253.80 x 126.90 um, core 249.48 x 122.58 um, 80,713 cells placed, 56.3% utilization
+   * - routing
+     - 489 mm of wire, 799,587 vias, no router violation
+   * - synthesis
+     - 74,848 cells, 63,852 without buffers and ties, 8,647 registers
+   * - coverage, mutants
+     - 100% of lines and branches; 86.7% of 30 and 80% of 20 in control logic
+   * - bench
+     - 0.9891 triangles per cycle; BIST 2,579 cycles
+
+``runs/signoff.csv`` holds the recorded figures. The hand-off views and the project's own checks were built and run
+on the same database at the same commit (``make views``, ``runs/own_checks.rst``).
+
+``make signoff`` itself ran at commit d4e4e55 through its layout and views steps on the first database of the repair
+stage, and its sign-off step was stopped when the rtl loop showed; the run above and the views and own checks were
+then started one by one on the corrected database. A whole ``make signoff`` from a clean checkout has not been run.
+
+Diagnosis.
+
+* Setup. The repair stage met +29.0 ps on the detailed route's parasitics, and routing the whole design again moved
+  the evaluator's partial-product paths by up to 45 ps. A reroute of only the changed nets, with the kept wires
+  under new cells taken off as well, would leave the other paths' parasitics as they were.
+* Hold at FF. Two write-data pins of the patch table miss by 1.5 ps after the same reroute.
