@@ -62,7 +62,7 @@ $(eval $(call stamp,2_4_pdn,$(BUILD)/2_3_tapcell.stamp flow/scripts/pdn.tcl $(CO
 $(eval $(call stamp,2_5_scan_replace,$(BUILD)/2_4_pdn.stamp $(SCAN_REPLACE_TCL) $(wildcard flow/scripts/scan_*.tcl)))
 $(eval $(call stamp,3_1_global_place,$(BUILD)/2_5_scan_replace.stamp flow/scripts/global_place.tcl $(COMMON) $(SDC_FILE)))
 $(eval $(call stamp,3_2_scan_stitch,$(BUILD)/3_1_global_place.stamp $(SCAN_STITCH_TCL) $(wildcard flow/scripts/scan_*.tcl)))
-$(eval $(call stamp,3_3_detail_place,$(BUILD)/3_2_scan_stitch.stamp flow/scripts/detail_place.tcl $(COMMON) $(SDC_FILE)))
+$(eval $(call stamp,3_3_detail_place,$(BUILD)/3_2_scan_stitch.stamp flow/scripts/detail_place.tcl flow/scripts/margins.tcl $(COMMON) $(SDC_FILE)))
 $(eval $(call stamp,timing_placed,$(BUILD)/3_3_detail_place.stamp $(TIMING_PLACED_TCL) $(wildcard constraints/*.sdc)))
 $(eval $(call stamp,placed_image,$(BUILD)/3_3_detail_place.stamp flow/scripts/placed_image.tcl))
 

@@ -2,7 +2,7 @@
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 export FAST_LIB_FILES
 
-BACKEND := flow/scripts/corners.tcl $(COMMON)
+BACKEND := flow/scripts/corners.tcl flow/scripts/margins.tcl $(COMMON)
 
 # the database that is streamed, pictured and handed off: the routed timing repair's
 FINAL_STAGE := 6_final
@@ -15,7 +15,7 @@ eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/$(FINAL_STAGE).gds
 
 
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl $(BACKEND) $(SDC_FILE)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl flow/scripts/chain_order.tcl flow/scripts/scan_clocks.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_2_detail_route,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
 $(eval $(call stamp,6_1_eco,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl $(BACKEND) $(SDC_FILE)))

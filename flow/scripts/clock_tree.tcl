@@ -421,6 +421,10 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_corner_slack "tree built"
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] chain_order.tcl]
+chain_order::reorder $::env(SCAN_CHAIN_LIST) 16
+
 # setup and hold repair
 # the delay cells that the platform bars are freed for hold, since a buffer chain on each of
 # the 3,000 macro inputs would take several times their area.
@@ -446,5 +450,6 @@ check_slvt_share
 report_hold_cells
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_margins "clock tree"
 
 write_db $::env(OUTPUT_DB)

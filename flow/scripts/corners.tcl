@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 
 # slow and fast corners
 # the macros have typical liberty only, so both corners read it and the SDC's macro derates

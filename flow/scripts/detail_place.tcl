@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 
 read_db $::env(INPUT_DB)
 read_timing
@@ -14,7 +15,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # and bist_mode, which selects every collar, stay unbuffered.
 unset_case_analysis [all_inputs]
 estimate_parasitics -placement
-repair_design
+repair_design_with_margin
 
 detailed_placement
 optimize_mirroring
@@ -25,6 +26,7 @@ check_supply
 estimate_parasitics -placement
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_margins "detail place"
 
 write_db $::env(OUTPUT_DB)
 

@@ -100,7 +100,7 @@ global_connect
 estimate_parasitics -placement
 read_extracted [file rootname $::env(INPUT_DB)].spef
 
-repair_design
+repair_design_with_margin
 set muxes [collar_muxes]
 
 # setup margin
@@ -210,4 +210,5 @@ check_slvt_share
 report_hold_cells
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_margins "routed repair"
 

@@ -25,7 +25,7 @@ report_corner_slack "global route"
 
 # repair on routed parasitics
 set muxes [collar_muxes]
-repair_design
+repair_design_with_margin
 repair_both_modes $muxes
 
 global_route -start_incremental
@@ -50,5 +50,6 @@ check_slvt_share
 report_hold_cells
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_margins "global route"
 
 write_db $::env(OUTPUT_DB)

@@ -292,6 +292,7 @@ report_corner_slack "after the swaps"
 check_slvt_share
 report_hold_cells
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_margins "timing repair"
 set worst_slew 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL" } {
