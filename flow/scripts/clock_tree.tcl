@@ -434,8 +434,10 @@ set cells_before [llength [$block getInsts]]
 repair_both_modes $muxes
 puts "cells added by repair: [expr { [llength [$block getInsts]] - $cells_before }]"
 
+# no mirroring here: optimize_mirroring visits nets of equal wire length in the order of their
+# addresses, so the stage gave 27,855 or 27,853 mirrored cells from one input. The global route
+# stage's detailed placement sets every cell back to its row's orientation in any case.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 global_connect

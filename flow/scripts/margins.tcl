@@ -1,15 +1,83 @@
-# slew and fanout margins
-# repair_design works to 10% under the Liberty slew and capacitance limits (320 ps becomes 288 ps),
-# so that later stages, which add wire and load, leave at least 20 ps under the limit. A data net
-# drives at most 24 loads, beyond which the repair splits it.
-set repair_slew_margin 10
+# slew and capacitance margins
+# repair works to 32 ps under the Liberty slew limit of 320 ps, and 10% under the capacitance
+# limits, so that later stages, which add wire and load, leave at least 20 ps under the limit.
+# The margin is a design-wide transition limit, since repair_design's own slew margin left a
+# net of 28 loads at 303.6 ps. Fanout is not bounded: repair_design buffers a net over the
+# bound without regard to timing, and a bound of 24 or 48 cost the placed design 180 to 230 ps
+# of setup slack on the evaluator's partial products.
+set slew_limit 320
+set repair_slew_margin 32
 set repair_cap_margin 10
-set max_data_fanout 24
 
 proc repair_design_with_margin { } {
-  global repair_slew_margin repair_cap_margin max_data_fanout
-  set_max_fanout $max_data_fanout [current_design]
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  global slew_limit repair_slew_margin repair_cap_margin
+  set_max_transition [expr { $slew_limit - $repair_slew_margin }] [current_design]
+  repair_design -cap_margin $repair_cap_margin
+  puts "drivers sized up for slew: [size_up_slow_drivers [expr { $slew_limit - $repair_slew_margin }]]"
+}
+
+proc worst_net_slew { net } {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "NULL" } {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+# drivers that repair_design leaves over the target
+# it passes over some nets of many near loads, such as an INVx1 driving 28 gates at 303.6 ps.
+# Their drivers take the smallest stronger variant of the same cell that meets the target.
+proc size_up_slow_drivers { target } {
+  set db [ord::get_db]
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch] } {
+      continue
+    }
+    set slew [worst_net_slew $net]
+    if { $slew <= $target } {
+      continue
+    }
+    set instance [$driver getInst]
+    set original [$instance getMaster]
+    if { ![regexp {^(.*)x(\d+)_(ASAP7_75t_[LRS]+)$} [$original getName] -> base drive suffix] } {
+      continue
+    }
+    set best $original
+    set best_slew $slew
+    foreach stronger {2 3 4 5 6 8 10 11 12 13 16} {
+      if { $stronger <= $drive } {
+        continue
+      }
+      set master [$db findMaster ${base}x${stronger}_$suffix]
+      if { $master eq "NULL" } {
+        continue
+      }
+      $instance swapMaster $master
+      set new_slew [worst_net_slew $net]
+      if { $new_slew < $best_slew } {
+        set best $master
+        set best_slew $new_slew
+      }
+      if { $new_slew <= $target } {
+        break
+      }
+    }
+    $instance swapMaster $best
+    if { $best ne $original } {
+      puts [format "sized %s %s -> %s: net %s slew %.1f -> %.1f ps" [$instance getName] \
+        [$original getName] [$best getName] [$net getName] $slew $best_slew]
+      incr sized
+    }
+  }
+  return $sized
 }
 
 # nets within 20 ps of the 320 ps slew limit, and the largest fanout of a data net
