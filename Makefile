@@ -146,3 +146,4 @@ ci-layout:
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/picture.mk
