@@ -71,7 +71,8 @@ $(BUILD)/1_synth.odb: $(BUILD)/1_synth.stamp
 	$(if $(VERILOG_FILES),,$(error no RTL in rtl/))
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(BUILD)/logs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	# serial: under a parallel make, two of the flow's Yosys steps write one memory dump
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(BUILD)/logs/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
