@@ -95,10 +95,15 @@ proc chain_order::trace { chain } {
     set net [[$object findITerm QN] getNet]
   }
 
-  # the tail is the port itself or the input of the buffer that drives it
+  # the tail is the port itself or the input of the buffer that drives it. The walk stops
+  # at a net that also feeds logic, since moving the input of a buffer that repair shares
+  # between the chain and the function would rewire the function.
   set tail $object
   set tail_net [$object getNet]
   while { $tail_net ne [[[lindex $cells end] findITerm QN] getNet] } {
+    if { [llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] > 2 } {
+      break
+    }
     set driver [$tail_net getFirstOutput]
     if { $driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
       error "chain_order: no buffer path from the last cell of chain $chain to its scan_out"
