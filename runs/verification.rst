@@ -25,13 +25,29 @@ Coverage reached 100% of lines (657 of 657) and of branches (308 of 308). Of the
 the draw over all modules (one more was proved equivalent and replaced) and 16 of 20 in control logic, against bars
 of 85% and 70%.
 
+The RTL has not changed since. With this change on top of 8d043ef, whose bench adds a reset in test mode to the
+``reset_apb`` run and a check of when ``patch_ready`` rises after a FIRST point frees its slot, ``signoff run
+signoff/tessellator_backend.toml -j 4`` with ``--only bench``, ``--only lock,design,coverage`` and ``--only
+mutants``, one after the other, gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 29 s
+   PASS  coverage     3 of 3 items passed, 23 s
+   PASS  mutants      2 of 2 items passed, 157 s
+           pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Mutant 30 is now caught by the ``reset_apb`` run, and coverage stays at 100% of lines and branches.
+
 Before the ``bist_fail`` run, mutant 105 (the start pulse that clears BIST controller 0's collars stuck at 0)
 survived, because no run failed a macro. It is now caught, since the collar flags of the first test stay set and
 the second test reports the macro of bit 3 as failing. A copy of the RTL with ``bist_clear`` of the vertex-bank
 collars tied to 0 fails the run in the same way (BIST_FAIL reads 0x0000_0008 after the second test). A copy without
 the busy check of a BIST start fails it at the refused start, while the other eleven runs pass on that copy.
 
-Eight mutants survived. The bars were met, but each survivor is listed with what a test would need to see it.
+Seven mutants survive on this run. The bars are met, but each survivor was looked at again for a case at the
+ports, and is listed with what a test would need to see it.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +68,6 @@ Eight mutants survived. The bars were met, but each survivor is listed with what
      - one select of a vertex-bank collar mux inverted
      - The pin takes the BIST controller's value in func mode. When it is a write enable, the bank stores nothing and
        every point misses, with the same result at the ports.
-   * - 30
-     - test-mode bypass of an APB-domain synchronizer's reset stuck
-     - It acts only with ``test_mode`` high, which the bench does not drive during traffic.
    * - 95
      - the value that the offset crossing's acknowledge takes in reset stuck at 0
      - The value is 0 already, so the mutant changes nothing. The prover did not decide it within its time.

@@ -90,3 +90,57 @@ scheme = "qualified"
 from = ["bist_transfer.result_done", "bist_transfer.result_fail", "bist_transfer.result_tag"]
 to = ["registers.done_status", "registers.fail_status", "registers.bist_busy", "registers.bist_completed"]
 reason = "the BIST result is held in the core domain while the acknowledge is high, and taken when the synchronized acknowledge arrives"
+
+[[fault]]
+patch = "tests/faults/inflight_generation.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+patch = "tests/faults/forward_data_dropped.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+patch = "tests/faults/loaded_cleared_at_last.patch"
+fails = "bench:run/test=patch_order"
+
+[[fault]]
+patch = "tests/faults/bist_start_while_busy.patch"
+fails = "bench:run/test=bist_fail,macro_fault=_1_.memory.high_half,macro_fault_writes=640"
+
+[[fault]]
+patch = "tests/faults/bist_done_unreset.patch"
+command = "python3 tools/four_state_sim.py --work build/faults/four_state"
+says = "FOUR_STATE FAIL"
+
+[[fault]]
+name = "slvt_over_limit"
+build = "openroad -no_init -exit tests/faults/slvt_over_limit.tcl"
+command = "python3 tools/slvt_share.py build/tessellator_backend/6_final.odb --work build/faults/slvt_share"
+says = "is over the limit of 35%"
+
+[[fault]]
+name = "collar_extra_level"
+build = "openroad -no_init -exit tests/faults/collar_extra_level.tcl"
+command = "python3 tools/collar_levels.py build/tessellator_backend/6_final.odb --work build/faults/collar_levels"
+says = "2 logic levels between the collar and the pin"
+
+[[fault]]
+name = "macro_rotated"
+build = "openroad -no_init -exit tests/faults/macro_rotated.tcl"
+command = "python3 tools/check_floorplan.py --placed build/tessellator_backend/3_3_detail_place.odb --floorplan build/tessellator_backend/2_1_floorplan.odb --settings flow/config.mk flow/scripts/*.tcl"
+says = "FAIL macro_orientation"
+needs = ["build/tessellator_backend/3_3_detail_place.odb", "build/tessellator_backend/2_1_floorplan.odb"]
+
+[[fault]]
+name = "bist_read_bit_low"
+build = "openroad -no_init -exit tests/faults/bist_read_bit_low.tcl"
+command = "python3 tools/bist_netlist_sim.py build/tessellator_backend/6_final.odb --work build/faults/bist_netlist"
+says = "read of 014 gave 00000800"
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
+command = "python3 tools/scan_shift_sim.py build/tessellator_backend/6_final.odb --chains build/tessellator_backend/scan_chains.txt --work build/faults/scan_shift"
+says = "FIGURE scan_chains_failing 1"
+release = true
