@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
 
 read_db $::env(INPUT_DB)
 read_corners
@@ -39,44 +40,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
 # them broke the port skew limit. Each chain is therefore shortened until the mean arrival of
 # the registers below it comes nearest the mean of all other registers of its clock: once
 # here, and once more after the macros hang on the tree.
-
-# odb escapes the brackets of instance names, which the timer's patterns then read literally
-proc clock_arrival { iterm } {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-# the clock net that an instance drives, or NULL
-proc clock_output { instance } {
-  foreach output [$instance getITerms] {
-    set net [$output getNet]
-    if { [$output isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-      return $net
-    }
-  }
-  return NULL
-}
-
-# clock pins of the registers below a net, through buffers and clock gates
-proc registers_below { net } {
-  set pins {}
-  set nets [list $net]
-  for { set i 0 } { $i < [llength $nets] } { incr i } {
-    foreach load [[lindex $nets $i] getITerms] {
-      if { ![$load isInputSignal] } {
-        continue
-      }
-      set instance [$load getInst]
-      set output [clock_output $instance]
-      if { $output ne "NULL" } {
-        lappend nets $output
-      } elseif { [[$instance getMaster] isSequential] && ![[$instance getMaster] isBlock] } {
-        lappend pins $load
-      }
-    }
-  }
-  return $pins
-}
 
 proc shorten_delay_chains { root_net clock_buffers } {
   set block [ord::get_db_block]
@@ -302,7 +265,12 @@ proc launching_registers { macro } {
   }
   for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
     set next {}
-    foreach net [lsort -unique $frontier] {
+    # once each, in the order met: a sort of the handles would follow their memory addresses
+    set unique [dict create]
+    foreach net $frontier {
+      dict set unique [$net getName] $net
+    }
+    foreach net [dict values $unique] {
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" } {
         continue
@@ -412,6 +380,15 @@ shorten_delay_chains [[$block findBTerm clk] getNet] $clock_buffers
 # each macro's launching registers may lie on either side, so the balance is measured twice more
 balance_macro_feeds 3
 balance_macro_feeds 4
+
+# port registers at the mean arrival, from placement parasitics; the routed repair stage
+# measures them again from the extracted ones
+proc refresh_parasitics { } {
+  estimate_parasitics -placement
+}
+foreach round {1 2 3} {
+  balance_port_registers "tree $round" 1
+}
 
 # propagated clocks
 estimate_parasitics -placement

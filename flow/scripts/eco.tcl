@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -97,6 +98,17 @@ foreach port [$block getBTerms] {
   puts "buffer on port [$port getName]"
 }
 global_connect
+
+# port registers at the mean arrival, measured again on the routed clock nets. The new
+# stages are placed with the repair's cells below, and every net is routed again.
+proc refresh_parasitics { } {
+  estimate_parasitics -placement
+  read_extracted [file rootname $::env(INPUT_DB)].spef
+}
+foreach round {1 2} {
+  balance_port_registers "routed $round" 0
+}
+
 estimate_parasitics -placement
 read_extracted [file rootname $::env(INPUT_DB)].spef
 

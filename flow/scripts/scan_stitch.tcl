@@ -172,7 +172,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # ties left without a load
-foreach net [lsort -unique $tie_nets] {
+# taken once each in the order met: a sort of the handles would follow their memory addresses,
+# and the order in which objects are destroyed decides the ids that later objects take.
+set unique_ties [dict create]
+foreach net $tie_nets {
+    dict set unique_ties [$net getName] $net
+}
+foreach net [dict values $unique_ties] {
     set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {

@@ -88,6 +88,25 @@ read_db $::env(INPUT_DB)
 source [file join $platform setRC.tcl]
 cd $root
 read_sdc [file join $root constraints $mode.sdc]
+# in shift mode a clock gate is open through its test enable. Where its enable is held low as
+# well, as at the collars (bist_mode low, and the core reset released), the timer propagates
+# the low enable and passes no clock at all, and the registers behind the gate go untimed.
+# The enable is therefore set high at each gate in this mode, which is what the test enable
+# does to the gate's output.
+if {$mode eq "shift"} {
+    set gate_enables {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        lappend gate_enables {*}[get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    }
+    if {[llength $gate_enables] == 0} {
+        error "no clock gate enable found in shift mode"
+    }
+    # the timer warns, on each collar gate, that the propagated low differs from the value set
+    # here (STA-1521): that difference is the point of the setting
+    suppress_message STA 1521
+    set_case_analysis 1 $gate_enables
+    puts "shift mode: [llength $gate_enables] clock gate enables set high"
+}
 estimate_parasitics -placement
 
 # figures

@@ -1,0 +1,263 @@
+# Clock arrival helpers, and the balance of the port registers against their clock's mean
+# arrival. Sourced by the clock tree stage, on placement parasitics, and by the routed repair
+# stage, on extracted ones. The sourcing script defines refresh_parasitics.
+
+# odb escapes the brackets of instance names, which the timer's patterns then read literally
+proc clock_arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# the clock net that an instance drives, or NULL
+proc clock_output { instance } {
+  foreach output [$instance getITerms] {
+    set net [$output getNet]
+    if { [$output isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# clock pins of the registers below a net, through buffers and clock gates
+proc registers_below { net } {
+  set pins {}
+  set nets [list $net]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach load [[lindex $nets $i] getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set instance [$load getInst]
+      set output [clock_output $instance]
+      if { $output ne "NULL" } {
+        lappend nets $output
+      } elseif { [[$instance getMaster] isSequential] && ![[$instance getMaster] isBlock] } {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
+# the clock input of a register, buffer or clock gate, or NULL
+proc clock_input { instance } {
+  foreach input [$instance getITerms] {
+    set net [$input getNet]
+    if { [$input isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return $input
+    }
+  }
+  return NULL
+}
+
+proc is_clock_buffer { instance } {
+  return [string match BUF* [[$instance getMaster] getName]]
+}
+
+# port registers
+# the specification holds the registers on port paths within 5% of the period of their
+# clock's mean arrival, at every corner. The tree builder and the chain and macro feed
+# balance treat whole subtrees, so a port register at the far end of a long leaf, or behind
+# a collar's clock gate, can still stand 50 ps from the mean. The registers on port paths are
+# found in the func mode and, with bist_mode free, in the bist mode; the scan, test and reset
+# ports are held or bounded in those modes and are left out.
+proc port_registers { } {
+  set registers {}
+  set skipped {clk apb_clk reset_n apb_reset_n scan_enable test_mode bist_mode}
+  foreach mode_free {{} bist_mode} {
+    read_constraints func
+    if { $mode_free ne "" } {
+      unset_case_analysis [get_ports $mode_free]
+    }
+    set pins {}
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if { $name in $skipped || [string match scan_in* $name] } {
+        continue
+      }
+      lappend pins {*}[get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
+    }
+    foreach port [all_outputs] {
+      lappend pins {*}[get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" } {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master [$instance getMaster]
+      if { ![$master isSequential] || [$master isBlock] || [clock_output $instance] ne "NULL" } {
+        continue
+      }
+      set clock_pin [clock_input $instance]
+      if { $clock_pin eq "NULL" } {
+        error "port register [$instance getName] has no clock pin on a clock net"
+      }
+      dict set registers [$instance getName] $clock_pin
+    }
+  }
+  read_constraints func
+  return [lmap name [lsort [dict keys $registers]] { dict get $registers $name }]
+}
+
+# the clock nets above a net through buffers only: the list ends at the net that a clock
+# gate or the clock port drives, so that a stage fed from any of them stays behind the
+# same gate
+proc buffer_levels { net } {
+  set levels [list $net]
+  while { 1 } {
+    set driver [[lindex $levels end] getFirstOutput]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      break
+    }
+    lappend levels [[clock_input [$driver getInst]] getNet]
+  }
+  return $levels
+}
+
+# the clock root net above a net
+proc clock_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+}
+
+# a stage of its own for a port register
+# the candidates are a buffer fed from the register's own net (for a register that is early)
+# or from a buffer level above it, and, where a clock gate drives those levels, a copy of the
+# gate with its enable and test enable, fed from the buffer levels above the gate. A stage's
+# delay is taken as that of the register's present driver. The clock root itself feeds none.
+proc port_stage_candidates { pin } {
+  set net [$pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  set stage_delay [expr { [clock_arrival $pin] - [clock_arrival [clock_input $driver]] }]
+  set buffer_source [expr { [is_clock_buffer $driver] ? $driver : "" }]
+  set candidates {}
+  set levels [buffer_levels $net]
+  for { set k 0 } { $k < [llength $levels] } { incr k } {
+    set level_driver [[lindex $levels $k] getFirstOutput]
+    if { $level_driver eq "NULL" } {
+      continue
+    }
+    set arrival [expr { $k == 0 ? [clock_arrival $pin] : [clock_arrival $level_driver] }]
+    lappend candidates [list [expr { $arrival + $stage_delay }] [lindex $levels $k] $buffer_source]
+  }
+  set top_driver [[lindex $levels end] getFirstOutput]
+  if { $top_driver ne "NULL" && ![is_clock_buffer [$top_driver getInst]] } {
+    set gate [$top_driver getInst]
+    foreach level [buffer_levels [[clock_input $gate] getNet]] {
+      set level_driver [$level getFirstOutput]
+      if { $level_driver eq "NULL" } {
+        continue
+      }
+      lappend candidates [list [expr { [clock_arrival $level_driver] + $stage_delay }] $level $gate]
+    }
+  }
+  return $candidates
+}
+
+proc add_port_stage { pin level source } {
+  set block [ord::get_db_block]
+  if { $source eq "" } {
+    set source_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set connections [list A $level]
+    set output Y
+  } else {
+    set source_master [$source getMaster]
+    set clock_name [[[clock_input $source] getMTerm] getName]
+    set connections {}
+    foreach input [$source getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set name [[$input getMTerm] getName]
+        lappend connections $name [expr { $name eq $clock_name ? $level : [$input getNet] }]
+      }
+      if { [$input isOutputSignal] } {
+        set output [[$input getMTerm] getName]
+      }
+    }
+  }
+  set index 1
+  while { [$block findInst clkbuf_port_$index] ne "NULL" } {
+    incr index
+  }
+  set stage [odb::dbInst_create $block $source_master clkbuf_port_$index]
+  set stage_net [odb::dbNet_create $block clknet_port_$index]
+  $stage_net setSigType CLOCK
+  foreach { name net } $connections {
+    [$stage findITerm $name] connect $net
+  }
+  [$stage findITerm $output] connect $stage_net
+  $pin disconnect
+  $pin connect $stage_net
+  $stage setLocation {*}[[$pin getInst] getLocation]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# one round: each port register further than half the limit, 47.15 ps, from its clock's mean
+# gets the candidate stage whose arrival comes nearest the mean, if that gains 5 ps
+proc balance_port_registers { round legalize } {
+  set limit [expr { 0.05 * 943 * 0.5 }]
+  set block [ord::get_db_block]
+  refresh_parasitics
+  set means {}
+  foreach port {clk apb_clk} {
+    set root [[$block findBTerm $port] getNet]
+    set arrivals [lmap pin [registers_below $root] { clock_arrival $pin }]
+    dict set means [$root getName] [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  set port_pins [port_registers]
+  set worst 0.0
+  set over 0
+  set added 0
+  foreach pin $port_pins {
+    set root [[clock_root [$pin getNet]] getName]
+    if { ![dict exists $means $root] } {
+      error "port register [[$pin getInst] getName] is on no clock root"
+    }
+    set mean [dict get $means $root]
+    set deviation [expr { [clock_arrival $pin] - $mean }]
+    set worst [expr { max($worst, abs($deviation)) }]
+    if { abs($deviation) <= $limit } {
+      continue
+    }
+    incr over
+    set name [[$pin getInst] getName]
+    if { [[$pin getNet] getFirstOutput] eq "NULL" } {
+      puts "$round: port register $name hangs on its clock's root and is left"
+      continue
+    }
+    set best ""
+    set best_error [expr { abs($deviation) - 5.0 }]
+    foreach candidate [port_stage_candidates $pin] {
+      set error [expr { abs([lindex $candidate 0] - $mean) }]
+      if { $error < $best_error } {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      puts [format "%s: port register %s at %+.1f ps from the mean, no stage brings it nearer" \
+        $round $name $deviation]
+      continue
+    }
+    lassign $best arrival level source
+    set stage [add_port_stage $pin $level $source]
+    incr added
+    puts [format "%s: port register %s at %+.1f ps from the mean, on %s (%s) from %s, about %+.1f ps" \
+      $round $name $deviation [$stage getName] [[$stage getMaster] getName] [$level getName] \
+      [expr { $arrival - $mean }]]
+  }
+  puts [format "%s: %d port registers, the worst %.1f ps from its clock's mean, %d over %.1f ps, %d given a stage" \
+    $round [llength $port_pins] $worst $over $limit $added]
+  if { $added > 0 && $legalize } {
+    detailed_placement
+  }
+  return $added
+}
