@@ -322,6 +322,18 @@ proc chain_order::reorder { list_path chain_count } {
   }
   set removed [remove_dead_buffers]
 
+  # a scan_out port that left a net shared with logic leaves that net with the port's name,
+  # and the netlist writer joins a net of a port's name to the port, which shorts the logic
+  # to the chain's new last cell. Such a net is renamed.
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set named [$block findNet [$port getName]]
+    if { $named ne "NULL" && $named ne [$port getNet] } {
+      $named rename "scan_out_${chain}_logic"
+      puts "chain order: net [$port getName] keeps its logic loads as scan_out_${chain}_logic"
+    }
+  }
+
   # chain list, with the unscanned registers as the stitch listed them
   set unscanned {}
   set channel [open $list_path r]

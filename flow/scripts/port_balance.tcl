@@ -60,11 +60,13 @@ proc is_clock_buffer { instance } {
 # clock's mean arrival, at every corner. The tree builder and the chain and macro feed
 # balance treat whole subtrees, so a port register at the far end of a long leaf, or behind
 # a collar's clock gate, can still stand 50 ps from the mean. The registers on port paths are
-# found in the func mode and, with bist_mode free, in the bist mode; the scan, test and reset
-# ports are held or bounded in those modes and are left out.
+# found in the func mode and, with bist_mode free, in the bist mode. The test ports are held
+# by case analysis there and are left out. The scan inputs and outputs stay, since the chain
+# ends are timed in func mode too. The chains take their final order only after the tree, so
+# their ends are balanced in the routed stage.
 proc port_registers { } {
   set registers {}
-  set skipped {clk apb_clk reset_n apb_reset_n scan_enable test_mode bist_mode}
+  set skipped {clk apb_clk scan_enable test_mode bist_mode}
   foreach mode_free {{} bist_mode} {
     read_constraints func
     if { $mode_free ne "" } {
@@ -73,7 +75,7 @@ proc port_registers { } {
     set pins {}
     foreach port [all_inputs] {
       set name [get_full_name $port]
-      if { $name in $skipped || [string match scan_in* $name] } {
+      if { $name in $skipped } {
         continue
       }
       lappend pins {*}[get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
