@@ -195,10 +195,35 @@ proc add_port_stage { pin level source } {
     [$stage findITerm $name] connect $net
   }
   [$stage findITerm $output] connect $stage_net
+  set old_net [$pin getNet]
   $pin disconnect
   $pin connect $stage_net
-  $stage setLocation {*}[[$pin getInst] getLocation]
+
+  # the stage stands beside the driver of the level that feeds it, so that the level's net
+  # gains a short stub and the stage drives the long wire to its one register. Placed at the
+  # register, it loaded a collar gate's net with the long wire and made the whole collar late.
+  set level_driver [$level getFirstOutput]
+  if { $level_driver ne "NULL" } {
+    $stage setLocation {*}[[$level_driver getInst] getLocation]
+  } else {
+    $stage setLocation {*}[[$pin getInst] getLocation]
+  }
   $stage setPlacementStatus PLACED
+
+  # an earlier round's stage left without a load goes
+  set old_driver [$old_net getFirstOutput]
+  if { $old_driver ne "NULL" && [string match clkbuf_port_* [[$old_driver getInst] getName]] } {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      odb::dbInst_destroy [$old_driver getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
   return $stage
 }
 
