@@ -8,8 +8,15 @@ VIEW_SOURCES := $(VIEW_SCRIPT) flow/scripts/corners.tcl $(COMMON)
 export SLOW_SPEF = $(VIEWS)/$(DESIGN_NAME)_slow.spef
 export FAST_SPEF = $(VIEWS)/$(DESIGN_NAME)_fast.spef
 
+# the constraints are written for each mode and corner, since the reference register of the
+# port budgets and the macro derates differ between the corners.
+VIEW_MODES := func bist shift
+view_suffix_slow := ss
+view_suffix_fast := ff
+
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NAME), \
-  .gds .lef .v _slow.spef _fast.spef _ss.lib _ff.lib _func.sdc _bist.sdc _shift.sdc)
+  .gds .lef .v .pins.csv _slow.spef _fast.spef _ss.lib _ff.lib \
+  $(foreach mode,$(VIEW_MODES),_$(mode)_ss.sdc _$(mode)_ff.sdc))
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -24,8 +31,11 @@ $(foreach corner,slow fast,$(eval $(call stamp,view_$(corner)_spef,$(BUILD)/view
   $(VIEW_SOURCES) $(PLATFORM_DIR)/rcx_patterns.rules)))
 $(eval $(call stamp,view_slow_lib,$(BUILD)/view_slow_spef.stamp $(VIEW_SOURCES) $(SDC_FILE),$(LIB_FILES)))
 $(eval $(call stamp,view_fast_lib,$(BUILD)/view_fast_spef.stamp $(VIEW_SOURCES) $(SDC_FILE),$(FAST_LIB_FILES)))
-$(foreach mode,func bist shift,$(eval $(call stamp,view_$(mode)_sdc,$(BUILD)/view_slow_spef.stamp \
-  $(BUILD)/view_fast_spef.stamp $(VIEW_SOURCES) constraints/$(mode).sdc,$(LIB_FILES) $(FAST_LIB_FILES))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,view_$(mode)_slow_sdc,$(BUILD)/view_slow_spef.stamp \
+  $(VIEW_SOURCES) constraints/$(mode).sdc,$(LIB_FILES))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,view_$(mode)_fast_sdc,$(BUILD)/view_fast_spef.stamp \
+  $(VIEW_SOURCES) constraints/$(mode).sdc,$(FAST_LIB_FILES))))
+$(eval $(call stamp,view_pins,$(BUILD)/view_database.stamp flow/scripts/pins_view.tcl))
 
 # routed stream
 $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/view_gds.stamp
@@ -46,7 +56,23 @@ $(eval $(call view,_slow.spef,slow_spef,VIEW=spef CORNER=slow))
 $(eval $(call view,_fast.spef,fast_spef,VIEW=spef CORNER=fast))
 $(eval $(call view,_ss.lib,slow_lib,VIEW=timing_model CORNER=slow,$(SLOW_SPEF)))
 $(eval $(call view,_ff.lib,fast_lib,VIEW=timing_model CORNER=fast,$(FAST_SPEF)))
-$(foreach mode,func bist shift,$(eval $(call view,_$(mode).sdc,$(mode)_sdc,VIEW=sdc MODE=$(mode),$(SLOW_SPEF) $(FAST_SPEF))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call view,_$(mode)_$(view_suffix_$(corner)).sdc,$(mode)_$(corner)_sdc, \
+  VIEW=sdc MODE=$(mode) CORNER=$(corner),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef))))
+
+# pin placement
+$(VIEWS)/$(DESIGN_NAME).pins.csv: $(BUILD)/view_pins.stamp | $(FINAL_DB)
+	mkdir -p $(@D) $(BUILD)/logs
+	INPUT_DB=$(FINAL_DB) OUTPUT=$@ $(OPENROAD) flow/scripts/pins_view.tcl 2>&1 | tee $(BUILD)/logs/view_pins.log
+	test -f $@
+
+# read-back
+# the layout views are compared with each other and with the pin view, and the models' port
+# arcs are set beside the flat block's timing at the same corner.
+.PHONY: views-read-back
+views-read-back: $(VIEW_FILES)
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) tools/read_back_views.py $(VIEWS) $(FINAL_DB) --work $(BUILD)/read_back \
+	  2>&1 | tee $(BUILD)/logs/views_read_back.log
 
 # scan chain list
 # it is read as the scan stitch stage left it, and a missing list fails the target.
@@ -55,10 +81,10 @@ scan-chain-list:
 	python3 tools/scan_chain_list.py $(SCAN_CHAIN_LIST) doc/scan_chains.rst
 
 # full sign-off
-# every stage is built from the checkout to the final stream, then the views, the sign-off
-# command and the project's own checks run. Each step leaves a verdict and the run goes on
-# past a failed step, except that the views and own checks wait for a final database, which
-# an older database left by a failed stage must not stand in for.
+# every stage is built from the checkout to the final stream, then the views are written and
+# read back, and the sign-off command and the project's own checks run. Each step leaves a
+# verdict and the run goes on past a failed step, except that the views and own checks wait
+# for a final database, which an older database left by a failed stage must not stand in for.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_STEPS := build/signoff_full_steps
@@ -73,7 +99,7 @@ signoff:
 	  else echo "layout to final stream failed" > $(SIGNOFF_STEPS)/1_layout.verdict; fi
 	if ! grep -q ' passed$$' $(SIGNOFF_STEPS)/1_layout.verdict; \
 	  then echo "hand-off views skipped, no final database" > $(SIGNOFF_STEPS)/2_views.verdict; \
-	  elif $(MAKE) -k views scan-chain-list; \
+	  elif $(MAKE) -k views views-read-back scan-chain-list; \
 	  then echo "hand-off views passed" > $(SIGNOFF_STEPS)/2_views.verdict; \
 	  else echo "hand-off views failed" > $(SIGNOFF_STEPS)/2_views.verdict; fi
 	if signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_STEPS)/signoff.log; \

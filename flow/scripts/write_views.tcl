@@ -20,6 +20,17 @@ read_db $::env(INPUT_DB)
 set output $::env(OUTPUT)
 file delete $output
 
+# internal nets named as ports
+# write_verilog joins a net of a port's name to the port. A port moved off its net, with that
+# net left inside, would give the port a second driver in the netlist view, so it stops here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if { $net ne "NULL" && $net ne [$bterm getNet] } {
+    error "net [$net getName] inside the block carries the name of port [$bterm getName], which is on net [[$bterm getNet] getName]"
+  }
+}
+
 switch $::env(VIEW) {
   lef {
     # each layer that holds a shape is blocked over the whole span of its shapes, since the
@@ -56,16 +67,21 @@ switch $::env(VIEW) {
     set corner $::env(CORNER)
     read_corner_timing $corner
 
-    # constraints without drivers
+    # constraints without drivers and loads
     # write_timing_model adds the clock port's driving cell to every arc, so the functional
-    # constraints are read from a copy without set_driving_cell. The macro derates follow
-    # the corner of the session.
+    # constraints are read from a copy without set_driving_cell. The port loads go too, since
+    # write_timing_model sets them aside but the reduced parasitics keep them, and each output
+    # arc would then hold the 4 fF budget under the chip level's own load. It sets the derates
+    # aside as well, so the arcs carry neither the 5% variation nor the macro derates, which
+    # only the slacks reported here include.
     set channel [open $::env(SDC_FILE)]
     set constraints [read $channel]
     close $channel
-    set removed [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
-    if { $removed == 0 || [string match *set_driving_cell* $constraints] } {
-      error "no set_driving_cell line found to remove from $::env(SDC_FILE)"
+    foreach command {set_driving_cell set_load} {
+      set removed [regsub -all -line "^\\s*$command\\s.*\$" $constraints {} constraints]
+      if { $removed == 0 || [string match "*$command *" $constraints] } {
+        error "no $command line found to remove from $::env(SDC_FILE)"
+      }
     }
     set copy [file join $::env(REPORTS_DIR) views $corner func.sdc]
     file mkdir [file dirname $copy]
@@ -86,9 +102,12 @@ switch $::env(VIEW) {
   }
 
   sdc {
-    # both corners, so that the reference register of the port budgets is the one nearest
-    # the mean clock arrival at each of them
-    read_corner_timing {slow fast}
+    # one corner a session, as the sign-off reads the constraints. The reference register of
+    # the port budgets is then the one nearest the mean clock arrival at this corner, and the
+    # macro derates are this corner's alone.
+    set corner $::env(CORNER)
+    read_corner_timing $corner
+    set ::env(SIGNOFF_ROLE) $corner
     set ::clock_tree_built 1
     read_constraints $::env(MODE)
     write_sdc -no_timestamp $output
