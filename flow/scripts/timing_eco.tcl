@@ -34,7 +34,7 @@ set slew_margin 20
 # swappable cells
 # combinational standard cells only: registers and clock gates stay as they are, so that the
 # clock tree's loads and the scan paths' hold keep their figures, and so do the collar muxes,
-# whose logic levels the specification counts.
+# whose logic levels the specification counts. The one exception is the scan hop pass below.
 set kept_cells {}
 foreach mux [get_cells -filter "ref_name == AO22x2_ASAP7_75t_L" */pin_select/*] {
   dict set kept_cells [get_full_name $mux] 1
@@ -255,6 +255,47 @@ puts "hold swaps: [vt_pass min $hold_margin $setup_margin]"
 unset_case_analysis [get_ports bist_mode]
 puts "hold swaps with bist_mode free: [vt_pass min $hold_margin $setup_margin]"
 read_constraints func
+
+# scan hops
+# a hold miss on a hop from one scan cell's QN straight into the next cell's SI has no
+# combinational cell to swap, so the launching scan cell takes its slower variant, kept on the
+# same conditions for setup as the swaps above
+proc scan_hop_pass { margin other_margin } {
+  set swaps 0
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+              -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach path_end $ends {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if { ![string match */SI $endpoint] } {
+      continue
+    }
+    set start_name [get_full_name [[get_property $path_end startpoint] instance]]
+    set instance [[ord::get_db_block] findInst $start_name]
+    set old_master [$instance getMaster]
+    if { ![regexp {^(SDFH.*_ASAP7_75t_)(L|SL)$} [$old_master getName] -> base vt] } {
+      puts [format "no swap left for %s at %.1f ps" $endpoint [pin_slack $endpoint min]]
+      continue
+    }
+    set master [[ord::get_db] findMaster $base[dict get {SL L L R} $vt]]
+    set output $start_name/QN
+    set endpoint_before [pin_slack $endpoint min]
+    set setup_before [pin_slack $output max]
+    set worst_setup_before [worst_slack slow max]
+    $instance swapMaster $master
+    if { [pin_slack $endpoint min] > $endpoint_before + 0.05
+         && [pin_slack $output max] >= min($other_margin, $setup_before)
+         && [worst_slack slow max] >= min($other_margin, $worst_setup_before) } {
+      puts [format "swap %s %s -> %s: %s %.1f -> %.1f ps" [$instance getName] [$old_master getName] \
+              [$master getName] $endpoint $endpoint_before [pin_slack $endpoint min]]
+      incr swaps
+    } else {
+      $instance swapMaster $old_master
+      puts [format "no swap left for %s at %.1f ps" $endpoint [pin_slack $endpoint min]]
+    }
+  }
+  return $swaps
+}
+puts "scan hop swaps: [scan_hop_pass $hold_margin $setup_margin]"
 
 # every change is a threshold swap of one cell
 set changed 0
