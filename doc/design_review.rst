@@ -6,8 +6,10 @@ step by step and shows a fault by a concrete failing case. The plan was fixed, a
 specification* describes the fixed design. The changed plan was then reviewed in the same way, and the second table
 holds those cases.
 
-Bench runs named in the tables pass at commit 9552c14, and the placed timing is that of commit 54c0901. Coverage marked
-not run yet is open.
+Every row is covered on the final database of the clean build of commit 27e700a, built from an empty checkout. The
+bench runs named in the tables pass at 27e700a on the RTL and, as gate-level simulations, on the final netlist, and
+the timing figures are those of the sign-off run of that build. Timing on paths through the macros rests on their
+typical-only Liberty and is an estimate.
 
 First review
 ------------
@@ -30,7 +32,6 @@ First review
        Two corner sets, each with its offset, are selected by the generation. The valid bits are cleared when a
        FIRST point reaches L2.
      - reuse run, back-to-back factor-1 and factor-16 patches on the same domain grid with different corners
-      
    * - R2
      - high
      - A patch start detected from a change of slot. When the next patch reuses the slot, or the first patch after
@@ -93,8 +94,8 @@ First review
        E + 1, so it is sent twice, or the port runs at half rate.
      - ``triangle_ready`` drives the clock-gate enables of the output and skid registers directly, within its 538 ps,
        and a registered copy stalls the pipeline behind them.
-     - mixed run with random ``triangle_ready``, and placed timing at SS (54c0901, ideal clocks: no path from
-       ``triangle_ready`` among the worst)
+     - mixed run with random ``triangle_ready``, and sign-off timing at SS (27e700a: +88.7 ps from
+       ``triangle_ready`` to the skid register's clock-gate enable, its worst path)
    * - R9
      - medium
      - About 3,100 macro inputs need 50 ps of hold at every corner. At FF a scan flop and the collar mux give about
@@ -102,8 +103,10 @@ First review
        pins would add a second logic level behind the collar.
      - The write masks are tied high, which removes 1,280 inputs. Hold delay goes only on the launch side of the
        collar mux, and 3,000 hold cells are budgeted.
-     - first clock-tree run (9c5b09a: 6,663 hold cells after global route, over the budget, with the vertex macros
-       clocked late, so still open), and the collar logic-level check (passes on the placed database)
+     - hold cells on the final database (27e700a: 3,154 in all, over the budget, of which 2,550 delay logic paths,
+       487 scan paths into SI pins, 109 the collar mux inputs and 8 macro inputs directly, against the fix), hold
+       at FF (27e700a: +5.1 ps in func, bist and shift), and the collar logic-level check (27e700a: one level
+       on address and enables, none on read data, on the final netlist)
    * - R10
      - medium
      - The macros' Liberty is typical only. Scaled like the kit's cells (1.40 to 1.47 from TT to SS), the macro clock
@@ -112,16 +115,16 @@ First review
      - Macro delays are derated late by the kit's TT-to-SS ratio at SS and early by its TT-to-FF ratio at FF, never by
        less than 10%, and the figures are marked as estimates. The record write has its own stage, W1, beside the
        banks.
-     - placed timing at SS with those derates (54c0901: func SS WNS +1.1 ps, an estimate on typical-only macro
-       views)
+     - sign-off timing at SS with those derates (27e700a: setup +10.0 ps in func and bist, an estimate on
+       typical-only macro views)
    * - R11
      - medium
      - ``C = xa*yb - xb*ya`` as one tree over two stages takes about 1,070 ps of Liberty delay, 1,540 ps at the kit's
        ratio for multipliers, against about 1,470 ps available. Closing it would need SLVT near or over the 35% limit.
      - Three stages, D1 to D3, with radix-4 Booth recoding allowed. LVT is the base, SLVT is used only by repair, and
        a script holds its share to 35%.
-     - placed timing at SS (54c0901: met with no SLVT cells), and the SLVT share script (0% placed, 0.8% after
-       global route)
+     - sign-off timing at SS (27e700a: +88.1 ps at worst on the edge setup units' product stages), and the SLVT
+       share script (27e700a: 680 of 77,315 cells, 0.9%)
    * - R12
      - medium
      - The plan claimed one triangle per clock and 1.5 new edges per triangle. At one point per cycle a factor-16
@@ -129,7 +132,7 @@ First review
        triangle, so one unit gives 0.63.
      - The figures are corrected, and the workload's measurement is defined over a factor-16 stream with a point
        offered every cycle and ``triangle_ready`` high. The bar stays at 0.98, with 0.992 expected.
-     - workload run, ``FIGURE triangles_per_cycle`` (0.9891)
+     - workload run, ``FIGURE triangles_per_cycle`` (27e700a: 0.9891 on the RTL and on the final netlist)
 
 Second review
 -------------
@@ -174,7 +177,10 @@ Second review
        when it leaves reset. The request and busy are cleared when ``bist_mode`` is low.
      - bist and reset_core runs, a start written during a core reset
 
-The first clock-tree run needed more than twice the budgeted hold cells, which stays open until the macros' clock
-skew is reduced. The SLVT share (0.8% after global route) and the collar logic levels are checked by the project's
-own scripts.
-A one-bit generation, tried in a copy of the RTL, fails the reuse and mixed runs, so case 2.1 is seen by the bench.
+The final database of 27e700a holds 3,154 hold cells, so the budget of 3,000 in R9 is missed by 154. They were
+counted by following each chain of hold cells in its netlist to the endpoint that it delays. Eight of them still sit
+between a collar's write-data mux and its macro and drive ``wdata_in`` pins directly. Write data lies outside the
+collar limit of the specification, which covers address, enables and read data, so the limit holds, but the fix of R9
+does not hold for these eight pins. The SLVT share and the collar logic levels are checked by the project's own
+scripts. A copy of the RTL with a one-bit generation failed the reuse and mixed runs when the table was written
+(commit 695a070), so case 2.1 is seen by the bench.

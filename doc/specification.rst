@@ -618,8 +618,9 @@ IR drop
 The 20 register files draw 2 mW each and the patch table 5 mW, 45 mW in all, which is 64 mA at the nominal 0.7 V. The
 limit of 2.5% is 17.5 mV on VDD and 17.5 mV on VSS. The densest load is the two rows of vertex banks, 32 mW or 46 mA
 within about 95 x 56 um in the north-west corner, so the straps over those macros and the mesh above them are sized
-for it. The standard cells' share comes from the workload run's activity on the final netlist. No hierarchy shares
-the limit, so the whole 2.5% is this level's.
+for it. The standard cells' share comes from the workload run's activity on the final netlist. The sign-off command
+adds the 2 mW and 5 mW to each macro's own power from its typical-only Liberty model, so the measured power and drop
+count both and are estimates. No hierarchy shares the limit, so the whole 2.5% is this level's.
 
 Verification
 ------------

@@ -208,3 +208,39 @@ frozen with it.
      - 0 (DRC and router)
      - SIGNOFF PASS, 29 checks; record compared
      - Sign-off with the data-slew margin
+   * - 8d043ef
+     - clean clone built from an empty folder, ``make signoff``
+     - -
+     - -
+     - -
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL: gate-level bench, equivalence, rtl, port skew 57.8 ps
+     - Clean builds, Build of 8d043ef
+   * - ecbf692
+     - equivalence on the clock tree stage's databases step by step
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes up to the port balance, fails after the chain order step (7 registers)
+     - Clean builds, Function
+   * - b159f3e
+     - clean clone of 4745dfb, stages rebuilt at 541dc1d, ``make signoff``
+     - +10.0 (func and bist SS)
+     - 0.0
+     - -3.3 (FF, one scan hop)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL on slack alone; port skew 29.3 ps; 3,154 hold cells
+     - Clean builds, Build of 541dc1d and 27e700a
+   * - 27e700a
+     - the same clone, routed timing repair rebuilt, ``make signoff SIGNOFF_FLAGS=--record``
+     - +10.0 (func and bist SS)
+     - 0.0
+     - +5.1 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 28 checks; own checks pass; views read back with 0 faults
+     - Clean builds; Sign-off; Hand-off views of the final database

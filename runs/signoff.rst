@@ -45,8 +45,8 @@ parasitics, SDC, constraints, exceptions and the record. The pending file now ho
    * - clock skew, port skew, clock slew
      - 153.5 ps, 83.2 ps, 62.1 ps
    * - power at TT on the workload
-     - 189.8 mW, of which the macros 164.7 mW (the specification's per-macro figures), clock 6.4 mW, leakage
-       2.8 mW
+     - 189.8 mW, an estimate, of which the macros 164.7 mW (their typical-only Liberty power with the
+       specification's 2 mW or 5 mW added to each), clock 6.4 mW, leakage 2.8 mW
    * - static drop
      - 1.94% (13.6 mV), limit 2.5%
    * - DRC
@@ -126,8 +126,8 @@ constraints and exceptions among them.
    * - clock skew, port skew, clock slew
      - 94.3 ps (153.5 before), 32.9 ps (83.2 before; limit 47), 53.3 ps (limit 60)
    * - power at TT on the workload
-     - 189.5 mW, of which the macros 164.7 mW (the specification's per-macro figures), clock 6.3 mW, leakage
-       2.8 mW
+     - 189.5 mW, an estimate, of which the macros 164.7 mW (their typical-only Liberty power with the
+       specification's 2 mW or 5 mW added to each), clock 6.3 mW, leakage 2.8 mW
    * - static drop
      - 1.94% (13.6 mV), limit 2.5%
    * - DRC
@@ -214,7 +214,8 @@ Paths through the macros rest on their typical-only Liberty and are estimates.
    * - data slew, SS
      - 319.4 ps at worst (limit 320), 0 pins over
    * - power at TT on the workload
-     - 189.5 mW, of which the macros 164.7 mW (the specification's per-macro figures), clock 6.3 mW, leakage 2.8 mW
+     - 189.5 mW, an estimate, of which the macros 164.7 mW (their typical-only Liberty power with the
+       specification's 2 mW or 5 mW added to each), clock 6.3 mW, leakage 2.8 mW
    * - static drop
      - 1.94% (13.6 mV), limit 2.5%
    * - DRC
@@ -241,6 +242,13 @@ with nothing open), started on the checkout of f6db0ff, in 40 minutes beside oth
    SIGNOFF PASS tessellator_backend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 In the release run the record check compares the figures with ``runs/signoff.csv`` and passes.
+
+The sign-off command adds the specification's figure for each macro, 2 mW for a register file and 5 mW for the
+patch table (45 mW in all), to the macro's own power from its Liberty model. Those models are the kit's typical-only
+views, whose 119.7 mW here is nearly all clock-pin energy charged on every edge of the ungated macro clocks, so the
+macros' 164.7 mW is 119.7 mW of model power and 45 mW of the specification's figures. The standard cells give
+24.8 mW from the workload's activity on the final netlist at TT. The static drop is computed at that power, with
+each register file drawing 7.84 mW and the patch table 7.98 mW, so the drop and the power are estimates.
 
 ``runs/signoff.csv`` holds the recorded figures. The data-slew margin is 0.6 ps on one pin of the evaluator's
 second product at SS, and the hold margins at FF are 4.8 to 5.1 ps: small, and left as they are.
@@ -279,3 +287,130 @@ minutes beside other runs:
 
    PASS  record       17 of 17 items passed
    SIGNOFF PASS tessellator_backend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release build of 27e700a
+========================
+
+The release database comes from a fresh clone built from an empty folder. Its previous run, at commit b159f3e,
+failed hold at FF in every mode by 3.3 ps on one scan hop, from ``front/evaluator/sum_y/tie`` to the ``SI`` pin of
+``front/evaluator/sum_y/rounded[0]``, for which the routed timing repair found no swap. Commit 27e700a lets the
+routed timing repair take the launching scan cell's slower threshold-voltage variant for such a hop.
+In the clone at 27e700a, ``make signoff SIGNOFF_FLAGS=--record`` ran the final stage again, then the
+stream, the ten hand-off views, the sign-off command and the own checks. The earlier stages were current by their
+content stamps. It took 32 minutes. The final stage's log gives:
+
+.. code-block:: text
+
+   scan hop swaps: 1
+   cells swapped: 56
+   after the swaps fast hold worst slack 5.1 ps
+   hold cells: 3154
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  crossings    11 of 11 items passed, 151 s
+   PASS  lvs          7 of 7 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 215 s
+   PASS  parasitics   3 of 3 items passed, 232 s
+   PASS  electrical   19 of 19 items passed, 233 s
+   PASS  slack        54 of 54 items passed, 234 s
+   PASS  corners      14 of 14 items passed, 234 s
+   PASS  macros       11 of 11 items passed, 273 s
+   PASS  coverage     3 of 3 items passed, 274 s
+   PASS  bench        16 of 16 items passed, 309 s
+   PASS  power        4 of 4 items passed, 484 s
+   PASS  rtl          7 of 7 items passed, 590 s
+   PASS  gatesim      24 of 24 items passed, 606 s
+   PASS  ir           2 of 2 items passed, 652 s
+   PASS  constrained  26 of 26 items passed, 659 s
+   PASS  clocks       24 of 24 items passed, 659 s
+   PASS  exceptions   3 of 3 items passed, 659 s
+   PASS  sdc          30 of 30 items passed, 660 s
+   PASS  routing      6 of 6 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 74 s
+   SIGNOFF PASS tessellator_backend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   layout to final stream passed
+   hand-off views passed
+   sign-off command gave SIGNOFF PASS tessellator_backend: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+          levels, record
+   own checks passed
+
+The sign-off command passed every check that applies, and the stream, the views and the own checks passed. Paths
+through the macros rest on their typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - df0c41f
+     - 27e700a
+   * - setup slack, func SS / TT / FF
+     - +10.1 / +201.7 / +277.1 ps
+     - +10.0 / +200.5 / +264.8 ps
+   * - hold slack, func SS / TT / FF
+     - +18.2 / +13.9 / +5.1 ps
+     - +20.3 / +12.6 / +5.1 ps
+   * - hold slack, bist SS / TT / FF
+     - +18.2 / +13.9 / +4.8 ps
+     - +20.3 / +12.6 / +5.1 ps
+   * - hold slack, shift SS / TT / FF
+     - +18.2 / +13.9 / +5.1 ps
+     - +20.3 / +12.6 / +5.1 ps
+   * - clock arrival, mean at the registers (SS)
+     - ``clk`` 309.2 ps, ``apb_clk`` 79.1 ps
+     - ``clk`` 312.7 ps, ``apb_clk`` 78.2 ps
+   * - clock skew, port skew (limit 47.15), clock slew (limit 60)
+     - 94.3 ps, 32.9 ps, 53.3 ps
+     - 107.5 ps, 29.3 ps, 40.5 ps
+   * - data slew, SS (limit 320)
+     - 297.7 ps
+     - 281.6 ps
+   * - power at TT on the workload, an estimate
+     - 189.5 mW, of which the macros 164.7 mW, clock 6.3 mW, leakage 2.8 mW
+     - 189.3 mW, of which the macros 164.7 mW, clock 6.4 mW, leakage 2.8 mW
+   * - static drop (limit 2.5%)
+     - 1.94% (13.6 mV)
+     - 1.94% (13.55 mV)
+   * - DRC markers in the 16 rules that stock blocks break too
+     - 46,005
+     - 46,064
+   * - cells placed, utilization
+     - 80,713, 56.3%
+     - 77,315, 55.6%
+   * - SLVT cells
+     - 578 (0.7%)
+     - 680 (0.9%)
+   * - hold cells
+     - 6,651
+     - 3,154
+   * - routing
+     - 489 mm of wire, 799,587 vias
+     - 496 mm of wire, 784,237 vias
+   * - synthesis, bench
+     - 74,848 cells; 0.9891 triangles per cycle, BIST 2,579 cycles
+     - 74,848 cells; 0.9891 triangles per cycle, BIST 2,579 cycles
+
+The power is an estimate. Of the macros' 164.7 mW, 119.7 mW is each macro's own power from the kit's typical-only
+Liberty, nearly all of it clock-pin energy, and 45 mW is the specification's figure for each macro, 2 mW for each of
+the 20 register files and 5 mW for the patch table. The standard cells give 24.6 mW from the workload's activity on
+the final netlist at TT. The static drop of 1.94% (13.55 mV) is computed from that power, with ideal supplies on the
+23 M9 pin shapes of each net, so it is an estimate as well.
+
+The hold cells number 3,154, of which 2,550 delay logic paths, 487 scan paths into ``SI`` pins, 109 the collar mux
+inputs and 8 macro inputs directly. That is 154 over the budget of 3,000 in *Design review*, R9. The chains hold
+8,636 scan cells and 4 lockup latches, with 21.3 mm of chain wire as stitched and 27.4 mm after the chain order step.
+The clock skew of ``clk`` at SS is 107.5 ps against 94.3 ps at df0c41f.
+
+Not run here: the sign-off command's DRC judged 68 of the die's 338 windows, its own sampling for this kit, and the
+release bars (``--release``) were not run on this database. Six checks were not applicable, each with the command's
+reason: ``rebuilt`` (no rebuilt view is listed), ``lock`` (there is no lock file to compare), ``frozen`` (the
+configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no macro is a hardened block),
+``record`` (the figures were written, not compared).
