@@ -244,3 +244,12 @@ frozen with it.
      - 0 (DRC and router)
      - SIGNOFF PASS, 28 checks; own checks pass; views read back with 0 faults
      - Clean builds; Sign-off; Hand-off views of the final database
+   * - 27e700a
+     - ``signoff run --release`` on the same database
+     - +10.0 (func and bist SS)
+     - 0.0
+     - +5.1 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 30 checks; lock, every fault and the record compared
+     - Release run

@@ -17,14 +17,14 @@ stage. It is drawn by `make picture`; the routed layout is `runs/routed.png`.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. Its final database was built in a fresh clone from an empty
-build folder, first at commit 4745dfb. The stages whose inputs later commits changed were then rebuilt by make at
-541dc1d (clock tree onward) and 27e700a (routed timing repair), and `make signoff SIGNOFF_FLAGS=--record` ran at
-27e700a, so every stage's inputs are those of 27e700a. The later commits change only documents and run records, which
-no stage reads. On that database `signoff run` gave SIGNOFF PASS in `func`, `bist` and `shift` at
-SS, TT and FF, the project's own checks passed, the hand-off views were written and read back with no fault, and
-`signoff run --release` then passed with the recorded figures compared (*Release run*, `runs/release.rst`).
-`signoff/pending` is empty.
+Release 1.0 is the commit tagged `v1.0`, which adds the record of its release run to commit 5549ca2. Its final
+database was built in a fresh clone from an empty build folder, first at commit 4745dfb. The stages whose inputs
+later commits changed were then rebuilt by make at 541dc1d (clock tree onward) and 27e700a (routed timing repair),
+and `make signoff SIGNOFF_FLAGS=--record` ran at 27e700a, so every stage's inputs are those of 27e700a. The later
+commits change only documents and run records, which no stage reads. On that database `signoff run` gave SIGNOFF
+PASS in `func`, `bist` and `shift` at SS, TT and FF, the project's own checks passed, the hand-off views were
+written and read back with no fault, and `signoff run --release` then passed with the recorded figures compared
+(*Release run*, `runs/release.rst`). `signoff/pending` is empty.
 
 Closed for this release:
 
