@@ -194,5 +194,5 @@ chain tails: the chain order step moves each ``scan_out`` port to a new last cel
 clock tree stage repairs only setup and hold after it. The global route stage's design repair mends them.
 
 The hold cells on scan SI pins fell from 4,488 to 487, since cells on one clock leaf now follow each other. The plan's
-budget of about 3,000 is missed by 154. Most of the rest are on logic paths, where the repair delays the launch side
-of short paths between registers of different leaves. They were not examined path by path.
+budget of about 3,000 is missed by 154. Most of the rest, 2,550, delay logic paths. Their count rose from about 1,950
+at df0c41f, and the paths behind them were not traced one by one in this build, so their cause stays open.
