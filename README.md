@@ -17,7 +17,7 @@ stage. It is drawn by `make picture`; the routed layout is `runs/routed.png`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds the record of its release run to commit 5549ca2. Its final
+Release 1.0 is the commit tagged `v1.0`, which adds only run records and this text to commit 5549ca2. Its final
 database was built in a fresh clone from an empty build folder, first at commit 4745dfb. The stages whose inputs
 later commits changed were then rebuilt by make at 541dc1d (clock tree onward) and 27e700a (routed timing repair),
 and `make signoff SIGNOFF_FLAGS=--record` ran at 27e700a, so every stage's inputs are those of 27e700a. The later
