@@ -32,3 +32,33 @@ check-collar:
 	mkdir -p $(CHECK_WORK)
 	python3 tools/collar_levels.py $(CHECK_DESIGN) --work $(CHECK_WORK)/collar_levels 2>&1 | \
 	  tee $(CHECK_WORK)/collar_levels.log
+
+# clock and hold-cell trace
+# clock arrivals by branch at SS, TT and FF in func mode, and each hold cell's worst path in
+# every mode at FF and in func mode at TT and SS, on the sign-off run's database and its
+# extracted parasitics, whose net names are those of that database.
+# Where the sign-off run holds its own copy of a library (the register libraries, whose clock
+# gates then pass the clock with the enable held), the copy is read.
+TRACE_DESIGN ?= $(SIGNOFF_OUT)/layout/final.odb
+TRACE_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+TRACE_WORK ?= $(BUILD)/clock_trace
+TRACE_RUNS := func_SS func_TT func_FF bist_FF shift_FF
+trace_role_SS := slow
+trace_role_TT := typical
+trace_role_FF := fast
+
+.PHONY: clock-trace $(addprefix clock-trace-,$(TRACE_RUNS))
+clock-trace: $(addprefix clock-trace-,$(TRACE_RUNS))
+	HOLD_DB=$(TRACE_DESIGN) HOLD_LIST=$(TRACE_WORK)/kinds.tsv \
+	  openroad -no_init -exit -threads 1 tools/hold_cells.tcl 2>&1 | tee $(TRACE_WORK)/kinds.log
+	python3 tools/clock_trace_report.py $(TRACE_WORK) --kinds $(TRACE_WORK)/kinds.tsv | tee $(TRACE_WORK)/report.txt
+
+$(addprefix clock-trace-,$(TRACE_RUNS)): clock-trace-%:
+	mkdir -p $(TRACE_WORK)/$*
+	TRACE_DB=$(TRACE_DESIGN) TRACE_SPEF=$(TRACE_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef \
+	  TRACE_LIBS="$(foreach library,$(subst _SS_,_$(lastword $(subst _, ,$*))_,$(LIB_FILES)),$(or \
+	    $(wildcard $(SIGNOFF_OUT)/liberty$(library)),$(library)))" \
+	  TRACE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
+	  TRACE_ROLE=$(trace_role_$(lastword $(subst _, ,$*))) TRACE_OUT=$(TRACE_WORK)/$* \
+	  openroad -no_init -exit -threads 2 tools/clock_trace.tcl > $(TRACE_WORK)/$*/trace.log 2>&1
+	grep "hold cells traced" $(TRACE_WORK)/$*/trace.log

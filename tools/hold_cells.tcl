@@ -1,5 +1,6 @@
 # hold cells by the kind of endpoint they delay
-# usage: openroad -no_init -exit tools/hold_cells.tcl with HOLD_DB set to a database
+# usage: openroad -no_init -exit tools/hold_cells.tcl with HOLD_DB set to a database, and
+# HOLD_LIST, if set, a file for each cell's kind
 # A hold cell is counted once, at the first pin beyond it that is not a buffer or another hold
 # cell: a scan cell's SI, a macro pin, a register's D fed straight from a register, or a logic
 # path. Collar mux inputs count apart, since the plan puts the macros' hold delay there.
@@ -85,12 +86,24 @@ proc endpoint_kind { inst } {
 
 set counts [dict create]
 set total 0
+set listing ""
+if { [info exists ::env(HOLD_LIST)] } {
+  set listing [open $::env(HOLD_LIST) w]
+  puts $listing "cell\tkind"
+}
 foreach inst [$block getInsts] {
   if { ![regexp {(^|/)hold\d+$} [$inst getName]] } {
     continue
   }
-  dict incr counts [endpoint_kind $inst]
+  set kind [endpoint_kind $inst]
+  dict incr counts $kind
   incr total
+  if { $listing ne "" } {
+    puts $listing "[$inst getName]\t$kind"
+  }
+}
+if { $listing ne "" } {
+  close $listing
 }
 if { $total == 0 } {
   error "hold_cells: no hold cell in $::env(HOLD_DB)"
