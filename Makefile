@@ -45,11 +45,12 @@ clean:
 # content stamps
 # a stamp holds a digest of its stage's inputs, the previous stage's stamp among them, and
 # is rewritten only when that digest changes. Stages therefore rerun on changed content,
-# never on file dates alone.
+# never on file dates alone. The inputs are named relative to the checkout, so that a
+# checkout in another folder keeps its stamps.
 define stamp
 $(BUILD)/$(1).stamp: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(2) $(3)'; cat /dev/null $(2); } | md5sum > $$@.next
+	@{ echo '$(patsubst $(CURDIR)/%,%,$(2)) $(3)'; cat /dev/null $(2); } | md5sum > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 endef
 

@@ -16,7 +16,7 @@ gds: $(BUILD)/$(FINAL_STAGE).gds
 
 
 $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_tree.tcl flow/scripts/port_balance.tcl flow/scripts/chain_order.tcl flow/scripts/scan_clocks.tcl $(BACKEND) $(SDC_FILE)))
-$(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl $(BACKEND) $(SDC_FILE)))
+$(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl flow/scripts/port_balance.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_2_detail_route,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
 $(eval $(call stamp,6_1_eco,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl flow/scripts/port_balance.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,6_final,$(BUILD)/6_1_eco.stamp flow/scripts/timing_eco.tcl $(BACKEND) $(SDC_FILE)))
@@ -50,10 +50,3 @@ $(BUILD)/$(FINAL_STAGE).gds: $(BUILD)/$(FINAL_STAGE)_gds.stamp | $(BUILD)/$(FINA
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$(FINAL_STAGE)_gds.log
 	test -f $@
-
-# routed picture
-$(eval $(call stamp,routed_image,$(BUILD)/$(FINAL_STAGE)_gds.stamp flow/scripts/routed_image.py))
-
-$(BUILD)/routed.png: $(BUILD)/routed_image.stamp | $(BUILD)/$(FINAL_STAGE).gds
-	GDS=$(BUILD)/$(FINAL_STAGE).gds IMAGE=$@ $(PYTHON_EXE) flow/scripts/routed_image.py
-	test $$(stat -c %s $@) -le 204800

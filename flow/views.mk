@@ -83,7 +83,7 @@ scan-chain-list:
 # full sign-off
 # every stage is built from the checkout to the final stream, then the views are written and
 # read back, and the sign-off command and the project's own checks run. Each step leaves a
-# verdict and the run goes on past a failed step, except that the views and own checks wait
+# verdict and the run goes on past a failed step, except that the views, pictures and own checks wait
 # for a final database, which an older database left by a failed stage must not stand in for.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
 SIGNOFF_OUT := build/signoff_full
@@ -99,7 +99,7 @@ signoff:
 	  else echo "layout to final stream failed" > $(SIGNOFF_STEPS)/1_layout.verdict; fi
 	if ! grep -q ' passed$$' $(SIGNOFF_STEPS)/1_layout.verdict; \
 	  then echo "hand-off views skipped, no final database" > $(SIGNOFF_STEPS)/2_views.verdict; \
-	  elif $(MAKE) -k views views-read-back scan-chain-list; \
+	  elif $(MAKE) -k views views-read-back scan-chain-list pictures; \
 	  then echo "hand-off views passed" > $(SIGNOFF_STEPS)/2_views.verdict; \
 	  else echo "hand-off views failed" > $(SIGNOFF_STEPS)/2_views.verdict; fi
 	if signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_STEPS)/signoff.log; \

@@ -28,18 +28,21 @@ puts "macro clock pins set aside: [llength $macro_clock_pins]"
 
 # clock tree
 # the tree builder's dummy loads name a cell that it then cannot find in the database
-# (CTS-0118), so the tree is balanced without them.
+# (CTS-0118), so the tree is balanced without them. The installed tree builder no longer
+# balances levels (-balance_levels is obsolete, CTS-0132). It builds the clock gates' tree
+# and the ungated registers' tree apart and evens their latencies with delay buffers
+# (delaybuf_*), which the steps below correct by measured arrival.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # delay chains
-# to balance levels the tree builder puts chains of single-load buffers ahead of its shallower
-# subtrees, counting levels rather than delay. The first tree clocked the ungated registers,
-# five chain buffers down, 80 to 130 ps after the gated ones, and the port registers among
-# them broke the port skew limit. Each chain is therefore shortened until the mean arrival of
-# the registers below it comes nearest the mean of all other registers of its clock: once
-# here, and once more after the macros hang on the tree.
+# the delay buffers form chains of single-load buffers ahead of the ungated registers' tree.
+# The first tree clocked the ungated registers, five chain buffers down, 80 to 130 ps after
+# the gated ones, and the port registers among them broke the port skew limit. Each chain is
+# therefore shortened until the mean arrival of the registers below it comes nearest the mean
+# of all other registers of its clock: once here, and once more after the macros hang on the
+# tree.
 
 proc shorten_delay_chains { root_net clock_buffers } {
   set block [ord::get_db_block]
@@ -376,6 +379,193 @@ balance_macro_feeds 2
 estimate_parasitics -placement
 shorten_delay_chains [[$block findBTerm clk] getNet] $clock_buffers
 
+# clock gate branches
+# the tree builder puts its delay buffers ahead of whole clusters of clock gates, so a
+# collar's gate with 20 registers ends up behind the same three delay buffers as a gate with
+# 300. The release 1.0 tree clocked its gated branches from 293 to 400 ps at SS, while each
+# branch spread by 16 ps or less. Each gate is therefore moved up or down the buffer levels
+# above it, or given a delay stage of its own, until its registers' mean arrival comes
+# nearest the mean of all registers of the clock. Buffers left without a load go.
+proc gate_branch_levels { gate } {
+  set levels {}
+  foreach net [buffer_levels [[clock_input $gate] getNet]] {
+    if { [$net getFirstOutput] ne "NULL" } {
+      lappend levels [$net getName]
+    }
+  }
+  return $levels
+}
+
+proc mean_arrival { pins } {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc remove_unloaded_buffers { net_names } {
+  set block [ord::get_db_block]
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $loads > 0 || $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      return
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+proc balance_gate_branches { root_net rounds tolerance } {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set gates {}
+  foreach pin [registers_below $root_net] {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    while { $driver ne "NULL" && [is_clock_buffer [$driver getInst]] } {
+      set net [[clock_input [$driver getInst]] getNet]
+      set driver [$net getFirstOutput]
+    }
+    if { $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      dict set gates [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set chains {}
+  foreach name [lsort [dict keys $gates]] {
+    dict set chains $name [gate_branch_levels [dict get $gates $name]]
+  }
+  set stage_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set stage_index 0
+
+  # the target stays where it was set before any move, since each delay stage raises the mean
+  # and a target that follows it draws in more stages. It lies 10 ps before the mean, because
+  # the early branches hold most of the registers and the insertion delay should not grow.
+  estimate_parasitics -placement
+  set target [expr { [mean_arrival [registers_below $root_net]] - 10.0 }]
+  # a gate that leaves or joins a net changes the arrival of every gate below that net, and
+  # gates moved all at once from one measurement swung from early to late between rounds. In
+  # each round, therefore, only the furthest gate on each feeding net moves.
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set errors {}
+    dict for { name gate } $gates {
+      set registers [registers_below [clock_output $gate]]
+      if { [llength $registers] > 0 } {
+        lappend errors [list $name [expr { [mean_arrival $registers] - $target }]]
+      }
+    }
+    set moved 0
+    set worst 0.0
+    set touched {}
+    foreach entry [lsort -real -decreasing -index 2 [lmap entry $errors { list {*}$entry [expr { abs([lindex $entry 1]) }] }]] {
+      lassign $entry name error
+      set gate [dict get $gates $name]
+      set worst [expr { max($worst, abs($error)) }]
+      if { abs($error) <= $tolerance } {
+        continue
+      }
+      # the gate's present level: the first net above it that no delay stage of this step drives
+      set clock_pin [clock_input $gate]
+      set gate_arrival [clock_arrival $clock_pin]
+      set present [$clock_pin getNet]
+      set stages 0
+      while { [$present getFirstOutput] ne "NULL"
+              && [string match clkbuf_branch_* [[[$present getFirstOutput] getInst] getName]] } {
+        set present [[clock_input [[$present getFirstOutput] getInst]] getNet]
+        incr stages
+      }
+      set feeding [$present getName]
+      if { [dict exists $touched $feeding] } {
+        continue
+      }
+      if { [$present getFirstOutput] eq "NULL" } {
+        continue
+      }
+      set present_arrival [clock_arrival [$present getFirstOutput]]
+
+      # candidates: each buffer level of the gate's own chain with one or two delay stages, or
+      # the gate's first level with none. The first stage stands beside the level's driver, so
+      # that the level's net gains a short stub and the stage drives the long wire: a gate wired
+      # straight to a level near the root loaded it and moved every gate below it in a trial.
+      # A level is 40 to 60 ps at SS and a stage 25 to 30 ps.
+      set stage_delay 25.0
+      set best ""
+      set best_error [expr { abs($error) - 5.0 }]
+      foreach level_name [dict get $chains $name] {
+        set level [$block findNet $level_name]
+        if { $level eq "NULL" || [$level getFirstOutput] eq "NULL" } {
+          continue
+        }
+        set shift [expr { [clock_arrival [$level getFirstOutput]] - $present_arrival }]
+        foreach count {0 1 2} {
+          if { $level eq $present && $count == $stages } {
+            continue
+          }
+          if { $count == 0 && $level_name ne [lindex [dict get $chains $name] 0] } {
+            continue
+          }
+          set predicted [expr { $error + $shift + ($count - $stages) * $stage_delay }]
+          if { abs($predicted) < $best_error } {
+            set best_error [expr { abs($predicted) }]
+            set best [list $level $count]
+          }
+        }
+      }
+      if { $best eq "" } {
+        puts [format "gate round %d: %s at %+.1f ps from %.1f ps, no level or stage brings it nearer" \
+          $round $name $error $target]
+        continue
+      }
+
+      lassign $best level count
+      set old_chain [gate_branch_levels $gate]
+      $clock_pin disconnect
+      set feed $level
+      for { set k 0 } { $k < $count } { incr k } {
+        incr stage_index
+        while { [$block findInst clkbuf_branch_$stage_index] ne "NULL" } {
+          incr stage_index
+        }
+        set stage [odb::dbInst_create $block $stage_master clkbuf_branch_$stage_index]
+        set stage_net [odb::dbNet_create $block clknet_branch_$stage_index]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect $feed
+        [$stage findITerm Y] connect $stage_net
+        if { $k == 0 } {
+          $stage setLocation {*}[[[$level getFirstOutput] getInst] getLocation]
+        } else {
+          $stage setLocation {*}[$gate getLocation]
+        }
+        $stage setPlacementStatus PLACED
+        set feed $stage_net
+      }
+      $clock_pin connect $feed
+      dict set touched $feeding 1
+      dict set touched [$level getName] 1
+      remove_unloaded_buffers $old_chain
+      incr moved
+      puts [format "gate round %d: %s at %+.1f ps from %.1f ps, %d stages from %s" $round $name \
+        $error $target $count [$level getName]]
+    }
+    puts [format "gate round %d: target %.1f ps, worst gate branch %.1f ps from it, %d moved" \
+      $round $target $worst $moved]
+    if { $moved == 0 } {
+      break
+    }
+    detailed_placement
+  }
+}
+
+balance_gate_branches [[$block findBTerm clk] getNet] 8 10.0
+
 # the macros below a shortened chain moved with its registers, those elsewhere did not, and
 # each macro's launching registers may lie on either side, so the balance is measured twice more
 balance_macro_feeds 3
@@ -402,13 +592,21 @@ report_corner_slack "tree built"
 source [file join [file dirname [info script]] chain_order.tcl]
 chain_order::reorder $::env(SCAN_CHAIN_LIST) 16
 
+# the new chain order moves the tails of some chains across the block, and release 1.0 left
+# 11 of their nets within 20 ps of the slew limit at the end of this stage
+repair_design_with_margin
+
 # setup and hold repair
 # the delay cells that the platform bars are freed for hold, since a buffer chain on each of
 # the 3,000 macro inputs would take several times their area.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set muxes [collar_muxes]
 set cells_before [llength [$block getInsts]]
-repair_both_modes $muxes
+# hold is repaired here only where the placement estimate already misses it, with no margin:
+# in release 1.0 the 10 ps margin of this stage and the next kept 642 hold cells that sign-off
+# did not need within 10 ps (*Clock and hold-cell trace of release 1.0*). The routed repair
+# keeps the margin.
+repair_both_modes $muxes 0
 puts "cells added by repair: [expr { [llength [$block getInsts]] - $cells_before }]"
 
 # no mirroring here: optimize_mirroring visits nets of equal wire length in the order of their
@@ -425,6 +623,7 @@ report_clock_latency -clocks {clk apb_clk} -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_corner_slack "repaired"
+report_clock_spread
 check_slvt_share
 report_hold_cells
 report_design_area

@@ -109,11 +109,52 @@ proc collar_muxes { } {
   return $muxes
 }
 
-proc repair_around_collars { muxes } {
+proc repair_around_collars { muxes hold_margin } {
   set_dont_touch $muxes
   repair_timing -setup -setup_margin 5
   unset_dont_touch $muxes
-  repair_timing -hold -hold_margin 10
+  repair_hold $hold_margin
+}
+
+# hold repair with delay cells
+# the resizer takes the buffer with the most delay for its area, which among the plain buffers
+# is BUFx2 in RVT at 11 to 16 ps a cell at FF, while a path into a macro or from an input port
+# needs 30 to 50 ps. The delay cells are offered alone first, and the buffers only for the
+# endpoints that a delay cell would push past their setup margin.
+proc repair_hold { margin } {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  set buffers [get_lib_cells */BUF*]
+  unset_dont_use $delay_cells
+  set_dont_use $buffers
+  repair_timing -hold -hold_margin $margin
+  puts "delay cells given a buffer's drive: [swap_weak_hold_cells]"
+  unset_dont_use $buffers
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}
+
+# a delay cell drives as weakly as the smallest buffer, and the resizer put one ahead of seven
+# gates and a large buffer (606 ps of slew in a trial). Such a cell becomes a BUFx2 of its own
+# threshold voltage, and the buffer pass that follows makes up the delay that it loses.
+proc swap_weak_hold_cells { } {
+  global slew_limit repair_slew_margin
+  set target [expr { $slew_limit - $repair_slew_margin }]
+  set db [ord::get_db]
+  set swapped 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    set master [[$instance getMaster] getName]
+    if { ![regexp {(^|/)hold\d+$} [$instance getName]]
+         || ![regexp {^HB\dxp67_(ASAP7_75t_[LRS]+)$} $master -> suffix] } {
+      continue
+    }
+    set net [[$instance findITerm Y] getNet]
+    if { [worst_net_slew $net] <= $target } {
+      continue
+    }
+    $instance swapMaster [$db findMaster BUFx2_$suffix]
+    incr swapped
+  }
+  return $swapped
 }
 
 # both modes
@@ -123,10 +164,48 @@ proc repair_around_collars { muxes } {
 # from the bist ones only in the value of bist_mode, so hold is repaired once more with
 # bist_mode free, over the paths of both modes. Setup is not: with bist_mode free the timer
 # also joins paths that neither mode has, 540 ps long at the vertex banks' data pins.
-proc repair_both_modes { muxes } {
+proc repair_both_modes { muxes hold_margin } {
   read_constraints func
-  repair_around_collars $muxes
+  repair_around_collars $muxes $hold_margin
   unset_case_analysis [get_ports bist_mode]
-  repair_timing -hold -hold_margin 10
+  repair_hold $hold_margin
   read_constraints func
+
+  # a delay cell drives as weakly as the smallest buffer, and one on a long net broke the slew
+  # limit (763.7 ps in a trial), so slew and capacitance are repaired once more
+  repair_design_with_margin
+}
+
+# register clock arrivals
+# the spread of the rising arrival over the registers of each clock at the slow corner, with
+# the macro clock pins apart, as the stage's measure of skew and insertion
+proc report_clock_spread { } {
+  set block [ord::get_db_block]
+  foreach port {clk apb_clk} {
+    set registers {}
+    set macros {}
+    foreach pin [registers_below [[$block findBTerm $port] getNet]] {
+      set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+      lappend registers $arrival
+    }
+    foreach instance [$block getInsts] {
+      if { ![[$instance getMaster] isBlock] } {
+        continue
+      }
+      foreach pin [$instance getITerms] {
+        if { [[$pin getMTerm] getSigType] eq "CLOCK" && [$pin getNet] ne "NULL"
+             && [[clock_root [$pin getNet]] getName] eq [[[$block findBTerm $port] getNet] getName] } {
+          lappend macros [get_property [get_pins [$instance getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+        }
+      }
+    }
+    set mean [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+    puts [format "clock %s: %d registers from %.1f to %.1f ps, skew %.1f ps, mean %.1f ps" $port \
+      [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+      [expr { [tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers] }] $mean]
+    if { [llength $macros] > 0 } {
+      puts [format "clock %s: %d macro clock pins from %.1f to %.1f ps" $port [llength $macros] \
+        [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+  }
 }

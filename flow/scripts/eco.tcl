@@ -124,7 +124,7 @@ set_dont_touch $muxes
 repair_timing -setup -setup_margin 30
 unset_dont_touch $muxes
 
-repair_both_modes $muxes
+repair_both_modes $muxes 10
 
 # legalization
 # only new and resized cells move: the others are locked while the placer runs, so that the

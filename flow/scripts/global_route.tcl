@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -26,7 +27,11 @@ report_corner_slack "global route"
 # repair on routed parasitics
 set muxes [collar_muxes]
 repair_design_with_margin
-repair_both_modes $muxes
+
+# hold margin
+# half that of the routed repair: the routed stage measures extracted wires and repairs what
+# is left, so a margin here mostly adds cells that sign-off does not need
+repair_both_modes $muxes 5
 
 global_route -start_incremental
 detailed_placement
@@ -46,6 +51,7 @@ if { $antenna_nets > 0 } {
 
 estimate_parasitics -global_routing
 report_corner_slack "repaired"
+report_clock_spread
 check_slvt_share
 report_hold_cells
 report_design_area
