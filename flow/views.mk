@@ -83,8 +83,9 @@ scan-chain-list:
 # full sign-off
 # every stage is built from the checkout to the final stream, then the views are written and
 # read back, and the sign-off command and the project's own checks run. Each step leaves a
-# verdict and the run goes on past a failed step, except that the views, pictures and own checks wait
-# for a final database, which an older database left by a failed stage must not stand in for.
+# verdict and the run goes on past a failed step, except that the views, pictures and own
+# checks wait for a final database, which an older database left by a failed stage must not
+# stand in for.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_STEPS := build/signoff_full_steps
