@@ -262,15 +262,26 @@ read_constraints func
 # same conditions for setup as the swaps above
 proc scan_hop_pass { margin other_margin } {
   set swaps 0
-  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
-              -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-  foreach path_end $ends {
+  # the hops are listed before any swap, since a swap times the design again and frees the
+  # path ends. A hop is named by its endpoint and the database's own launching instance: the
+  # timer's names lack the escapes of bracketed instance names, which findInst then misses.
+  set hops {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
     set endpoint [get_full_name [get_property $path_end endpoint]]
     if { ![string match */SI $endpoint] } {
       continue
     }
-    set start_name [get_full_name [[get_property $path_end startpoint] instance]]
-    set instance [[ord::get_db_block] findInst $start_name]
+    set start [get_property $path_end startpoint]
+    if { [$start is_top_level_port] } {
+      puts "no swap for $endpoint, launched from a port"
+      continue
+    }
+    lappend hops [list $endpoint [sta::sta_to_db_inst [$start instance]]]
+  }
+  foreach hop $hops {
+    lassign $hop endpoint instance
+    set start_name [$instance getName]
     set old_master [$instance getMaster]
     if { ![regexp {^(SDFH.*_ASAP7_75t_)(L|SL)$} [$old_master getName] -> base vt] } {
       puts [format "no swap left for %s at %.1f ps" $endpoint [pin_slack $endpoint min]]
