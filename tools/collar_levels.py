@@ -61,10 +61,13 @@ class Cones:
         elif self.is_sequential(driver[0]):
             result = None
         else:
+            # a hold cell that the resizer puts ahead of a collar mux takes the mux's hierarchy in its name, but it
+            # delays the launch side, where the hold delay belongs, and is no logic of the collar
+            step = 0 if INSERTED.search(driver[0]) and REPEATER.match(self.connectivity.cells[driver[0]][0]) else 1
             depths = [self.functional_depth(input_net) for input_net in self.connectivity.input_nets(driver[0])
                       if not self.is_static(input_net)]
             depths = [depth for depth in depths if depth is not None]
-            result = 1 + max(depths) if depths else None
+            result = step + max(depths) if depths else None
         self.functional_memo[net] = result
         return result
 
