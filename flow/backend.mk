@@ -19,7 +19,7 @@ $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_detail_place.stamp flow/scripts/clock_t
 $(eval $(call stamp,5_1_global_route,$(BUILD)/4_1_cts.stamp flow/scripts/global_route.tcl flow/scripts/port_balance.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,5_2_detail_route,$(BUILD)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(COMMON)))
 $(eval $(call stamp,6_1_eco,$(BUILD)/5_2_detail_route.stamp flow/scripts/eco.tcl flow/scripts/port_balance.tcl $(BACKEND) $(SDC_FILE)))
-$(eval $(call stamp,6_final,$(BUILD)/6_1_eco.stamp flow/scripts/timing_eco.tcl $(BACKEND) $(SDC_FILE)))
+$(eval $(call stamp,6_final,$(BUILD)/6_1_eco.stamp flow/scripts/timing_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/port_balance.tcl $(BACKEND) $(SDC_FILE)))
 $(eval $(call stamp,$(FINAL_STAGE)_gds,$(BUILD)/$(FINAL_STAGE).stamp))
 
 $(eval $(call stage,4_1_cts,3_3_detail_place,flow/scripts/clock_tree.tcl))

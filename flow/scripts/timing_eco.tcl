@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Routed timing repair by threshold-voltage swap
 # The routed repair stage reroutes the whole design, and the reroute moves the timing that its
@@ -247,6 +249,8 @@ foreach instance [$block getInsts] {
   dict set masters_before [$instance getName] [[$instance getMaster] getName]
 }
 
+puts "clock swaps: [clock_balance::run clk $setup_margin $hold_margin 80]"
+report_corner_slack "after the clock swaps"
 puts "slew swaps: [slew_pass $slew_limit $slew_margin $hold_margin]"
 puts "setup swaps: [vt_pass max $setup_margin $hold_margin]"
 puts "hold swaps: [vt_pass min $hold_margin $setup_margin]"
