@@ -4,15 +4,15 @@ Integration notes
 The block is one flat macro of 253.80 x 126.90 um with its long side on the south edge, where it abuts the point
 generator, the hull stage and the rasterizer. The outline is frozen with the RTL at commit 54345cc. These notes give
 what the chip level needs to place, connect, time, power and test the block. Every measured figure names the commit
-of the run that gave it. The release database is the clean build of commit 27e700a, built from an empty checkout (run
-record *Release build of 27e700a*), and its figures come from that build's sign-off run and from the project's own
+of the run that gave it. The release database is release 1.1, the clean build of commit 1e115ab, built from an empty
+checkout (run record *Release 1.1*), and its figures come from that build's sign-off run and from the project's own
 checks on the same database.
 
 Pins
 ----
 
 Signal pins are on M5 and M7. The south edge holds the three streams and the north edge everything else. On both
-edges the bit index ascends from west to east. The spans are those of the final database of 27e700a.
+edges the bit index ascends from west to east. The spans are those of the final database of 1e115ab.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,9 @@ outputs come from flops, and ``triangle_ready`` reaches only clock-gate enables 
 
 The block's own clock trees start at the ``clk`` and ``apb_clk`` pins. The table gives the insertion delay from the
 pin to the register clock pins and the skew between the earliest and the latest register, as the sign-off run of
-27e700a computes them in func mode with propagated clocks and extracted parasitics. The macros' clock pins are not
+1e115ab computes them in func mode with propagated clocks and extracted parasitics. The macros' clock pins are not
 among these registers. The bist mode gives the same figures. The shift mode times 8,240 of the 8,459 registers on
-``clk``, with a mean within 1 ps of func and a skew of 93.6, 67.7 and 53.4 ps at SS, TT and FF.
+``clk``, with a mean within 1 ps of func and a skew of 54.7, 40.9 and 39.1 ps at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -82,43 +82,43 @@ among these registers. The bist mode gives the same figures. The shift mode time
      - Skew
    * - ``clk``
      - SS
-     - 312.7 ps
-     - 269.1 ps
-     - 376.6 ps
-     - 107.5 ps
+     - 304.6 ps
+     - 281.7 ps
+     - 336.4 ps
+     - 54.7 ps
    * - ``clk``
      - TT
-     - 232.7 ps
-     - 201.5 ps
-     - 280.4 ps
-     - 78.9 ps
+     - 226.0 ps
+     - 204.6 ps
+     - 245.5 ps
+     - 40.9 ps
    * - ``clk``
      - FF
-     - 187.6 ps
-     - 163.3 ps
-     - 227.0 ps
-     - 63.7 ps
+     - 181.8 ps
+     - 161.8 ps
+     - 200.9 ps
+     - 39.1 ps
    * - ``apb_clk``
      - SS
-     - 78.2 ps
-     - 75.5 ps
-     - 84.9 ps
-     - 9.3 ps
+     - 79.0 ps
+     - 76.3 ps
+     - 85.8 ps
+     - 9.5 ps
    * - ``apb_clk``
      - TT
-     - 57.8 ps
-     - 55.3 ps
-     - 61.5 ps
-     - 6.2 ps
+     - 58.3 ps
+     - 55.9 ps
+     - 62.3 ps
+     - 6.4 ps
    * - ``apb_clk``
      - FF
-     - 46.3 ps
-     - 43.9 ps
-     - 48.8 ps
-     - 5.0 ps
+     - 46.7 ps
+     - 44.3 ps
+     - 49.5 ps
+     - 5.2 ps
 
-The 882 port registers on ``clk`` stay within 29.3 ps of the mean arrival of ``clk`` at SS, 20.4 ps at TT
-and 15.9 ps at FF (27e700a), against the specification's limit of 47.15 ps. The timing models carry these insertion
+The 879 port registers on ``clk`` stay within 22.1 ps of the mean arrival of ``clk`` at SS, 18.5 ps at TT
+and 17.2 ps at FF (1e115ab), against the specification's limit of 47.15 ps. The timing models carry these insertion
 delays in their arcs, so the chip level balances the pins against its other sinks by the models, not by these
 figures.
 
@@ -130,10 +130,10 @@ Below them M7 straps (0.544 um every 10.8 um) and M5 and M6 straps (every 5.4 um
 macros get M5 straps tied to their M4 supply pins. The chip level connects to the M9 straps.
 
 The sign-off command computes the power at TT (0.7 V) from the workload run on the final netlist, which was a
-factor-16 stream of 4,428 ns with ``clk`` at 0.944 ns in the run of 27e700a. To each macro's own power from its
+factor-16 stream of 4,428 ns with ``clk`` at 0.944 ns in the run of 1e115ab. To each macro's own power from its
 Liberty model it adds the specification's figure for that macro, 2 mW for a register file and 5 mW for the patch
 table. The macro models are the kit's typical-only ``fakeregfile_64x64`` and ``fakeram7_64x256`` views, so every
-figure that contains the macros' power is an estimate. On the final database of 27e700a the power is made up as
+figure that contains the macros' power is an estimate. On the final database of 1e115ab the power is made up as
 follows.
 
 .. list-table::
@@ -155,8 +155,8 @@ follows.
      - 20 x 2 mW + 5 mW, added by the sign-off command
    * - standard cells
      - 24.6 mW
-     - workload activity with extracted parasitics (clock network 6.4 mW, sequential cells 7.2 mW, combinational
-       cells 11.1 mW)
+     - workload activity with extracted parasitics (clock network 6.5 mW, sequential cells 7.2 mW, combinational
+       cells 11.0 mW)
    * - total
      - 189.3 mW
      - estimate, of which the macros 164.7 mW (119.7 mW of Liberty power and 45.0 mW of the specification's figures)
@@ -165,7 +165,7 @@ Of the 2.8 mW of leakage in that total, 2.7 mW is the macros' Liberty leakage an
 power is not counted, because the activity comes from a simulation without cell delays.
 
 The specification's limit of 2.5% static drop belongs wholly to this level, since no hierarchy shares it. On the final
-database of 27e700a the worst static drop is 1.94% on VDD (13.6 mV, at ``vertex_bank[7].memory/high_half``)
+database of 1e115ab the worst static drop is 1.94% on VDD (13.6 mV, at ``vertex_bank[7].memory/high_half``)
 and 1.94% on VSS (13.5 mV, at ``vertex_bank[1].memory/low_half``). It is an estimate and assumes the following:
 
 * every register file draws 7.83 to 7.84 mW and the patch table 7.98 mW, its Liberty power and the specification's
@@ -255,10 +255,10 @@ A passing test leaves BIST_CTRL at 0x14 after the first start (tag 1, done), BIS
 zero. A failing macro completes like the others, so BIST_DONE still reads 0x1FFFFF, and its bit is set in BIST_FAIL,
 fail is set in BIST_CTRL and ``bist_fail`` is high. For example, faults injected into the high macros of vertex bank 1
 and row-buffer half 1 give BIST_FAIL 0x080008 and BIST_CTRL 0x1C (the bist_fail run of the testbench, which passes at
-27e700a on the RTL and on the final netlist).
+27e700a on the RTL and on the final netlists of 27e700a and 1e115ab).
 
 The test takes 2,579 ``clk`` cycles, 2.43 us at 943 ps, from the ``apb_clk`` edge that completes the start to the rise
-of ``bist_done``, on the RTL and in the BIST simulation of the final netlist of 27e700a, within the 4,000 cycles of the
+of ``bist_done``, on the RTL and in the BIST simulation of the final netlists of 27e700a and 1e115ab, within the 4,000 cycles of the
 specification. Of these, 10 x 64 x 4 = 2,560 are the March C- operations, and the rest is the start's crossing from
 ``apb_clk`` and the pipeline to the pins. Busy clears about three ``apb_clk`` cycles after ``bist_done`` rises, once
 the status has crossed back.
@@ -306,7 +306,7 @@ with 21.3 mm of chain wire as stitched and 27.4 mm after the chain order step.
 Every scan cell is an ``SDFHx1`` with only an inverted output, so each cell inverts the bit that it shifts. The lockup
 latches and the buffers on the scan paths do not invert. A bit applied to ``scan_in[i]`` therefore leaves
 ``scan_out[i]`` after as many shift clocks as the chain has scan cells, inverted when that count is odd and true when
-it is even. The scan shift simulation of the final netlist of 27e700a passes on every chain by this rule.
+it is even. The scan shift simulation of the final netlists of 27e700a and 1e115ab passes on every chain by this rule.
 
 Shifting needs these settings:
 
@@ -320,7 +320,7 @@ Shifting needs these settings:
 
 A chain that passes from one clock domain to the other does so through a lockup latch (``DLLx1``, open while its
 clock is low), clocked by the domain of the cell before it. The latch holds the launching cell's bit for half a period
-and so absorbs the difference between the two trees, which is 234 ps at SS (27e700a). The shift mode is timed at SS,
+and so absorbs the difference between the two trees, which is 226 ps at SS (1e115ab; 234 ps at 27e700a). The shift mode is timed at SS,
 TT and FF with the other modes.
 
 Capture, with ``test_mode`` high and ``scan_enable`` low, has no constraints of its own, and neither its timing nor a

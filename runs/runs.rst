@@ -253,3 +253,66 @@ frozen with it.
      - 0 (DRC and router)
      - SIGNOFF PASS, 30 checks; lock, every fault and the record compared
      - Release run
+   * - d6e682a
+     - ``make clock-trace`` on the 1.0 release database
+     - +10.0 (func and bist SS)
+     - -
+     - +5.1 (FF)
+     - -
+     - -
+     - gated branches 292.9 to 399.9 ps at SS; all 3,154 hold cells ``BUFx2``; 900 behind input ports
+     - Clock and hold-cell trace of release 1.0
+   * - 00651e9
+     - clock tree and global route from the 1.0 placement, runs a to i
+     - -11.1 (SS, global route, run i)
+     - -
+     - -6.4 (FF, global route)
+     - 0
+     - -
+     - register skew at the tree 104.1 -> 47.4 ps; hold cells at global route 2,776 -> 1,182
+     - Clock tree and hold repair for release 1.1
+   * - 7e17a46
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+     - -10.5 (SS, before the routed timing repair)
+     - -
+     - -2.0 (FF)
+     - 0
+     - 0 (router)
+     - stopped in the routed timing repair's scan hop pass
+     - Release 1.1, Builds on the way
+   * - 3fd73e3
+     - the same build, routed timing repair rebuilt
+     - +10.4 (func and bist SS)
+     - 0.0
+     - +5.0 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL on one fault's clean run (collar level check); 27 checks pass
+     - Release 1.1, Builds on the way
+   * - 5809471
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record`` (2 h 0 min)
+     - +10.4 (func and bist SS)
+     - 0.0
+     - +5.0 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 28 checks; own checks and read-back pass; ``clk`` skew 75.5 ps at SS; 1,877 hold cells
+     - Release 1.1, Builds on the way
+   * - 1e115ab
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record`` (2 h 0 min), release build
+     - +10.2 (func and bist SS)
+     - 0.0
+     - +5.0 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 28 checks; own checks and read-back pass; ``clk`` skew 54.7 ps at SS after 13 clock swaps; 1,877 hold cells
+     - Release 1.1, Release build; Clock tree and hold repair for release 1.1, Routed clock balance
+   * - 1e115ab
+     - ``signoff run --release`` on the release build, from the main checkout (17 min)
+     - +10.2 (func and bist SS)
+     - 0.0
+     - +5.0 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 30 checks; lock, every fault and the record compared
+     - Release 1.1, Release run

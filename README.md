@@ -13,18 +13,84 @@ sixteen vertex-bank macros (B0 to B7, low and high halves) in the north-west, th
 north edge and the four row-buffer halves (R0, R1) in the north-east. Points and patches enter along the south edge,
 triangles leave along its east half, and the APB and test pins sit on the north edge. The arrows follow the data
 from the point input through the lookup, the evaluator and snapper, and assembly and edge setup to the output
-stage. It is drawn by `make picture`; the routed layout is `runs/routed.png`.
+stage. It is drawn by `make picture`. The routed layout with its routing density is `runs/routed.png`, and the
+global-route congestion map is `runs/congestion.png`.
+
+## Release 1.1
+
+Release 1.1 recovers hold cells, clock skew and power in the clock tree and the hold repair, at their cause, with
+the RTL still frozen at 54345cc and the testbench and its cases as in release 1.0. It is the commit that adds this
+text, and its stage inputs are those of commit 1e115ab. A clean clone of 1e115ab, built from an empty build folder
+by one `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in `func`, `bist` and `shift` at SS, TT and FF, the
+project's own checks and the views' read-back passed, and `signoff run --release` then passed on that database
+(*Release 1.1*, `runs/release_1_1.rst`). The build took 2 hours 0 minutes on this machine (15 cores, 48 GiB), with
+a second clean build running beside it.
+
+The changes follow the trace of release 1.0 (*Clock and hold-cell trace of release 1.0*, `runs/clock_trace.rst`):
+
+* the clock tree builder's delay buffers clocked whole clusters of clock gates alike, so the gated branches spread
+  over 107 ps at SS. Each clock gate now moves along the buffer levels above it, with up to two delay stages of its
+  own, until its registers' mean arrival is within 10 ps of a target set once; only the furthest gate on each
+  feeding net moves in a round, since gates moved together swung from early to late (*Clock tree and hold repair
+  for release 1.1*, `runs/clock_tree_1_1.rst`);
+* that balance rests on placement estimates, and on the routed clock of 5809471 the registers still spread over
+  75.5 ps. The routed timing repair now opens with a clock pass: the clock buffers and gates above the latest and the
+  earliest registers take the kit's faster or slower threshold variants, which share every pin and shape, so no wire
+  moves; a swap stays only where the spread falls and setup and hold keep their margins (13 swaps, 75.5 to 54.7 ps);
+* every hold cell of 1.0 was a `BUFx2` in RVT at 11 to 16 ps. The hold repair now offers the kit's delay cells
+  first (nearly all `HB4xp67` in RVT), gives a delay cell that breaks the slew target a buffer's drive, and repairs
+  slew after hold;
+* the 10 ps hold margin kept 642 cells that sign-off did not need. The margin is now 0 at the clock tree, 5 ps at
+  global route and 10 ps in the routed repair, where the parasitics are extracted;
+* `-balance_levels` is obsolete in the installed tree builder (CTS-0132) and is no longer given; the clock tree
+  stage repairs slew after the chain order, and ends with no data net within 20 ps of the limit (285.3 ps worst);
+* content stamps name their inputs relative to the checkout, and `runs/routed.png` (1,600 pixels, macros, power
+  straps and routing density) and `runs/congestion.png` (global route) replace the 1.0 picture.
+
+| figure | 1.0 (27e700a) | gate balance only (5809471) | 1.1 (1e115ab) | target of 1.1 |
+|---|---|---|---|---|
+| `clk` skew over the registers, func, SS / TT / FF | 107.5 / 78.9 / 63.7 ps | 75.5 / 57.0 / 46.8 ps | 54.7 / 40.9 / 39.1 ps | at most 60 ps at SS: met |
+| `clk` mean insertion, SS / TT / FF | 312.7 / 232.7 / 187.6 ps | 304.7 / 226.0 / 181.8 ps | 304.6 / 226.0 / 181.8 ps | at most 312.7 ps at SS: met |
+| macro clock pins, SS, late arrival (trace) | 323.7 to 371.4 ps | 317.1 to 364.6 ps | 317.1 to 364.6 ps | reported |
+| hold cells (logic, scan SI, collar mux inputs, macro inputs) | 3,154 (2,550, 487, 109, 8) | 1,877 (1,440, 405, 32, 0) | 1,877 (1,440, 405, 32, 0) | at most 1,500: missed |
+| standard-cell area | 10,615.1 um2 | 10,578.4 um2 | 10,578.4 um2 | below 1.0: met |
+| power at TT, of it the clock network | 189.346 mW, 6.40 mW | 189.333 mW, 6.49 mW | 189.338 mW, 6.50 mW | below 1.0: met, by 0.008 mW |
+| setup at SS | +10.0 ps | +10.4 ps | +10.2 ps | at least 0 |
+| hold at FF, func / bist / shift | +5.1 / +5.1 / +5.1 ps | +5.0 / +5.0 / +5.0 ps | +5.0 / +5.0 / +5.0 ps | at least 0 |
+| port registers from the mean arrival | 29.3 ps | 22.2 ps | 22.1 ps | within 47.15 ps |
+| cells placed, SLVT share | 77,315, 0.9% | 76,078, 1.0% (741) | 76,078, 1.0% (749) | at most 35% SLVT |
+| wire length | 495,569 um | 493,070 um | 493,070 um | |
+| worst data slew, clock pin slew | 281.6 ps, 40.5 ps | 279.9 ps, 34.6 ps | 279.9 ps, 34.6 ps | 320 ps, 60 ps |
+| static IR drop | 1.94% | 1.94% | 1.94% | at most 2.5% |
+
+Every figure is the sign-off run's on the clean build named in its column, but for the hold cells and the macro
+pins (`make clock-trace`) and the SLVT share (`make own-checks`) on the same databases. Those that involve the macros
+rest on their typical-only Liberty and are estimates; the macros draw 164.7 mW of the power in each column.
+
+One target is missed after the designed runs of *Clock tree and hold repair for release 1.1* and the routed clock
+balance: 1,877 hold cells against 1,500. The delay cells, the margins and the smaller skew took them from 3,154. The
+trace of the 1.1 database counts 809 of the rest as needed only by the routed repair's 10 ps margin and 232 as not
+needed at sign-off,
+so that margin, which guards the final hold at FF (+5.0 ps) against the reroute of the routed repair, now sets the
+count. The routed clock balance comes after the hold repair and leaves the count as it was. Taking cells out of the
+routed database was tried on release 1.0 and found 4 of 1,744 cells removable at a 15 ps margin. The power target is
+met by a margin (0.008 mW) far below the estimate's accuracy, and the clock network draws 0.10 mW more than in 1.0.
+
+Open, and not blocking the release: the seven surviving mutants (`runs/mutants.rst`), DRC on 68 of the die's 338
+windows (the sign-off command's sampling), no LVS deck or antenna rules in the kit, and output early arrivals in the
+timing models optimistic by up to 17.5 ps at SS (*Tessellator back end integration*).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds only run records and this text to commit 5549ca2. Its final
-database was built in a fresh clone from an empty build folder, first at commit 4745dfb. The stages whose inputs
-later commits changed were then rebuilt by make at 541dc1d (clock tree onward) and 27e700a (routed timing repair),
-and `make signoff SIGNOFF_FLAGS=--record` ran at 27e700a, so every stage's inputs are those of 27e700a. The later
-commits change only documents and run records, which no stage reads. On that database `signoff run` gave SIGNOFF
-PASS in `func`, `bist` and `shift` at SS, TT and FF, the project's own checks passed, the hand-off views were
-written and read back with no fault, and `signoff run --release` then passed with the recorded figures compared
-(*Release run*, `runs/release.rst`). `signoff/pending` is empty.
+Release 1.0 is commit 6837204. No tag marks it in the repository. It adds only run records and this text to
+commit 5549ca2, and every stage's inputs are those of commit 27e700a. Its final database was built in a fresh clone
+from an empty build folder, first at commit 4745dfb; the stages whose inputs later commits changed were then rebuilt
+by make at 541dc1d (clock tree onward) and 27e700a (routed timing repair), and `make signoff
+SIGNOFF_FLAGS=--record` ran at 27e700a. To build release 1.0, check out 6837204 in a new folder, link `build/` to
+an empty folder and run `make signoff`; a build of this kind on 15 cores took 1 hour 53 minutes and gave the figures
+below. On that database `signoff run` gave SIGNOFF PASS in `func`, `bist` and `shift` at SS, TT and FF, the
+project's own checks passed, the hand-off views were written and read back with no fault, and `signoff run
+--release` then passed with the recorded figures compared (*Release run*, `runs/release.rst`).
 
 Closed for this release:
 
@@ -88,8 +154,10 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make gds`, `make views` | the GDS stream, and the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode at SS and FF, and the pin placement file |
 | `make views-read-back` | each view read back as chip integration would, and compared with the database (`runs/views.rst`) |
 | `make picture` | the floorplan picture by unit, `doc/floorplan.png`, from the final database |
+| `make pictures` | the routed picture (macros, power straps, routing density) and the global-route congestion map, into the build folder |
+| `make clock-trace` | clock arrivals by branch and every hold cell's worst path, in each mode and corner, on the sign-off run's database and parasitics (`runs/clock_trace.rst`) |
 | `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels |
-| `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 1.5 hours from an empty build; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 2 hours from an empty build on 15 cores; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
 | `signoff run signoff/tessellator_backend.toml --release` | the release bars on the built database, with nothing open and the recorded figures compared |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
@@ -98,7 +166,7 @@ changes. `NUM_CORES` sets the thread count up to global route (6 by default); de
 run at 10, the routed timing repair at 6. The placer and router split their work by thread, so a stage repeats
 exactly only at the same count. Two runs of the clock tree stage from one database gave identical results, and a
 clean build's scan stitch database equals the working build's (`runs/clean_build.rst`). A stage's content stamp
-holds the paths of its inputs as well as their content, so a checkout in another folder rebuilds from synthesis.
+names its inputs relative to the checkout, so a checkout in another folder keeps its stamps.
 
 ## Layout of the repository
 
