@@ -17,6 +17,7 @@
     "rtl/evaluator.sv",
     "rtl/front_pipeline.sv",
     "rtl/issue_cycles.sv",
+    "rtl/metal_revision.sv",
     "rtl/offset_crossing.sv",
     "rtl/output_stage.sv",
     "rtl/patch_input.sv",

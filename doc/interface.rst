@@ -400,7 +400,7 @@ All registers are 32 bits wide at byte offsets on the APB. Fields not listed rea
      - ID
      - RO
      - 0x7E550100
-     - block identifier
+     - [31:8] block identifier 0x7E5501, [7:0] metal revision (0 in the base layers)
    * - 0x004
      - OFFSET_X
      - RW
@@ -427,6 +427,10 @@ All registers are 32 bits wide at byte offsets on the APB. Fields not listed rea
      - RO
      - 0
      - [20:0] fail for each macro
+
+The metal revision in ID[7:0] is 0 in the base layers and is raised by one with each revision made in metal alone,
+so software can tell a revised part from the base. It is set in the wiring, not by a register, and reads the same
+after every reset.
 
 Each bit of BIST_DONE and BIST_FAIL stands for one macro.
 

@@ -301,6 +301,12 @@ core leaves reset. The core takes it when the transfer completes. The BIST start
 4-bit tag. It stays high until a done with that tag returns, so a core that leaves reset while the request is high
 starts the test again. The APB side drops the request and clears busy when it sees ``bist_mode`` low.
 
+The low byte of ID is the metal revision. Each of its eight bits has a tie-high and a tie-low cell side by side in
+one row beside the APB block, and the bit's load is joined to the tie-low in the base. A metal-only revision moves
+the load of each bit that must change to the tie-high beside it, by a connection in M1 and above, and raises the
+revision by one. The cells are instantiated in the RTL, placed with the spare cells before global placement, and
+marked dont_touch, so synthesis and every repair keep them.
+
 Clocks
 ------
 
@@ -457,6 +463,83 @@ Power grid
 Standard-cell rows have M1 and M2 rails. Straps connect the rails and the macros' M4 supply pins to a mesh on M8 and
 M9, and the block's supply pins are on M9. Each macro gets straps of its own over its area, so that its current
 reaches the mesh without passing through the cell rails.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a function fix be made in metal alone once the base layers are built. They stand in groups, and every
+group holds the same cells, chosen from the design's own cell use and from the logic that a fix in the register
+decode, an enable, a select or a few state bits most often needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - Kind
+     - Cell
+     - Each group
+     - Use
+   * - inv
+     - INVx2
+     - 4
+     - inversion, inverter pairs for delay, the select's complement for the mux
+   * - nand2
+     - NAND2x1
+     - 2
+     - decode and enables, AND with an inverter
+   * - nor2
+     - NOR2x1
+     - 2
+     - decode and enables, OR with an inverter
+   * - ao21
+     - AO21x1
+     - 1
+     - AND-OR, the design's most used complex gate
+   * - oa21
+     - OA21x2
+     - 1
+     - OR-AND
+   * - xnor2
+     - XNOR2x1
+     - 1
+     - compare and parity
+   * - mux
+     - AO22x1
+     - 1
+     - 2:1 mux with a spare inverter on the select. The kit has no mux cell, and the collar muxes are built the same
+       way.
+   * - buf
+     - BUFx4f
+     - 1
+     - a longer ECO net, or a load split off a critical net
+   * - dff
+     - SDFHx1
+     - 2
+     - state bits, in the design's own scan flop
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's constants
+
+Each group is two rows high and 4.2 um wide. The groups lie on a staggered grid of 17 um, which keeps a site within
+17 um of a grid point, and further groups are added where the grid leaves any site more than 19 um from a cell of
+some kind, mostly beside the macros. Every standard-cell site is then within 20 um (Manhattan, to the nearest edge of
+the cell) of a cell of every kind. No group stands in a macro halo or in the crowded channel mouths: below each
+regfile pair's pin channel, from 12 um below to 10 um above the macros' south edge and 4 um to either side, and in the
+channel between the vertex banks and the patch table, from 12 um below the table to 20 um below its top. The spare
+area is 1 to 2% of the standard-cell area.
+
+Every input of a group is tied to the group's own tie-low, never straight to a rail, so an ECO breaks a tie in metal.
+The tie-high is unloaded until an ECO needs a 1. Outputs are open. The spares are named ``spare_gNN_KIND`` (for
+example ``spare_g07_nand2_1``), placed FIRM after scan replacement and before global placement, so the placer flows
+around them, and marked dont_touch with their tie nets, so no repair sizes, buffers or removes them.
+
+The spare flops have their clock, data, scan-in and scan-enable pins on the tie-low. They are off the clock tree and
+off the scan chains. The tree and the 16 chains are therefore those of a base without spares, with no clock power
+for the spares and no change to the chain lengths. On the tree, the spares would add about 150 sinks to a tree whose
+mean insertion has 8 ps of margin. The cost falls on an ECO that takes a flop: it routes a short clock branch from
+the nearest leaf net of the domain that it needs (``clk`` or ``apb_clk``), and the taken flop is not scan-tested
+unless the ECO also joins it to a chain.
 
 Budgets and margins
 -------------------

@@ -3,12 +3,13 @@
 CHECK_DESIGN ?= $(BUILD)/3_3_detail_place.odb
 CHECK_WORK ?= $(BUILD)/checks
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+SPARE_PLACED ?= $(BUILD)/2_6_spares.odb
 
-.PHONY: own-checks check-bist-netlist check-scan-shift check-four-state check-slvt check-collar
+.PHONY: own-checks check-bist-netlist check-scan-shift check-four-state check-slvt check-collar check-spares
 
 # every check runs, and the target fails if any of them failed
 own-checks:
-	$(MAKE) -k check-four-state check-slvt check-collar check-scan-shift check-bist-netlist
+	$(MAKE) -k check-four-state check-slvt check-collar check-scan-shift check-bist-netlist check-spares
 
 check-bist-netlist:
 	mkdir -p $(CHECK_WORK)
@@ -19,6 +20,11 @@ check-scan-shift:
 	mkdir -p $(CHECK_WORK)
 	python3 tools/scan_shift_sim.py $(CHECK_DESIGN) --chains $(CHECK_CHAINS) --work $(CHECK_WORK)/scan_shift 2>&1 | \
 	  tee $(CHECK_WORK)/scan_shift.log
+
+check-spares:
+	mkdir -p $(CHECK_WORK)
+	python3 tools/spare_report.py $(CHECK_DESIGN) --placed $(SPARE_PLACED) --work $(CHECK_WORK)/spare_report 2>&1 | \
+	  tee $(CHECK_WORK)/spare_report.log
 
 check-four-state:
 	mkdir -p $(CHECK_WORK)

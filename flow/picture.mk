@@ -1,6 +1,7 @@
 # unit picture
-# the final database with its cells coloured by unit, committed as doc/floorplan.png. It is
-# drawn into the build first, so a picture over the size limit never replaces the one in doc/.
+# the final database with its cells coloured by unit and its spare groups and metal revision
+# pairs marked, committed as doc/floorplan.png. It is drawn into the build first, so a picture
+# over the size limit never replaces the one in doc/.
 UNIT_IMAGE := $(BUILD)/floorplan.png
 UNIT_IMAGE_LIMIT := 153600
 

@@ -15,7 +15,7 @@ view_suffix_slow := ss
 view_suffix_fast := ff
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NAME), \
-  .gds .lef .v .pins.csv _slow.spef _fast.spef _ss.lib _ff.lib \
+  .gds .lef .v .pins.csv .spares.csv _slow.spef _fast.spef _ss.lib _ff.lib \
   $(foreach mode,$(VIEW_MODES),_$(mode)_ss.sdc _$(mode)_ff.sdc))
 
 .PHONY: views
@@ -36,6 +36,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call stamp,view_$(mode)_slow_sdc,$(BUILD)/
 $(foreach mode,$(VIEW_MODES),$(eval $(call stamp,view_$(mode)_fast_sdc,$(BUILD)/view_fast_spef.stamp \
   $(VIEW_SOURCES) constraints/$(mode).sdc,$(FAST_LIB_FILES))))
 $(eval $(call stamp,view_pins,$(BUILD)/view_database.stamp flow/scripts/pins_view.tcl))
+$(eval $(call stamp,view_spares,$(BUILD)/view_database.stamp flow/scripts/spares_view.tcl))
 
 # routed stream
 $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/view_gds.stamp
@@ -63,6 +64,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call view,_$(mo
 $(VIEWS)/$(DESIGN_NAME).pins.csv: $(BUILD)/view_pins.stamp | $(FINAL_DB)
 	mkdir -p $(@D) $(BUILD)/logs
 	INPUT_DB=$(FINAL_DB) OUTPUT=$@ $(OPENROAD) flow/scripts/pins_view.tcl 2>&1 | tee $(BUILD)/logs/view_pins.log
+	test -f $@
+
+# spare list
+$(VIEWS)/$(DESIGN_NAME).spares.csv: $(BUILD)/view_spares.stamp | $(FINAL_DB)
+	mkdir -p $(@D) $(BUILD)/logs
+	INPUT_DB=$(FINAL_DB) OUTPUT=$@ $(OPENROAD) flow/scripts/spares_view.tcl 2>&1 | tee $(BUILD)/logs/view_spares.log
 	test -f $@
 
 # read-back

@@ -27,7 +27,7 @@ module apb_registers (
   localparam logic [11:0] BIST_CTRL_ADDRESS = 12'h00C;
   localparam logic [11:0] BIST_DONE_ADDRESS = 12'h010;
   localparam logic [11:0] BIST_FAIL_ADDRESS = 12'h014;
-  localparam logic [31:0] IDENTIFIER = 32'h7E55_0100;
+  localparam logic [23:0] IDENTIFIER = 24'h7E_5501;
 
   logic        id_selected;
   logic        offset_x_selected;
@@ -44,6 +44,12 @@ module apb_registers (
   logic [20:0] done_status;
   logic [20:0] fail_status;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  // metal revision, set in the wiring
+  metal_revision metal_revision (
+    .revision(revision)
+  );
 
   // address decode
   assign id_selected = apb_addr == ID_ADDRESS;
@@ -72,7 +78,7 @@ module apb_registers (
   always_comb begin
     read_value = '0;
     if (id_selected) begin
-      read_value = IDENTIFIER;
+      read_value = {IDENTIFIER, revision};
     end
     if (offset_x_selected) begin
       read_value[23:0] = offset_x;

@@ -144,3 +144,11 @@ build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
 command = "python3 tools/scan_shift_sim.py build/tessellator_backend/6_final.odb --chains build/tessellator_backend/scan_chains.txt --work build/faults/scan_shift"
 says = "FIGURE scan_chains_failing 1"
 release = true
+
+[[fault]]
+name = "spare_group_removed"
+build = "openroad -no_init -exit tests/faults/spare_group_removed.tcl"
+command = "python3 tools/spare_report.py build/tessellator_backend/6_final.odb --placed build/tessellator_backend/2_6_spares.odb --work build/faults/spare_report"
+says = "is missing from the final database"
+needs = ["build/tessellator_backend/2_6_spares.odb"]
+release = true

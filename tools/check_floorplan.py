@@ -119,7 +119,7 @@ proc successors {net} {
 set scan_cells {}
 set bad_enable 0
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend scan_cells $inst
         if {[scan::clock_root [$inst findITerm SE]] ne "scan_enable"} {
             incr bad_enable

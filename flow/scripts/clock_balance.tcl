@@ -2,13 +2,13 @@
 # The clock tree stage balances the clock gates' branches on placement estimates, and nothing
 # later moves a branch: on the routed clock of release 1.1 the registers of clk spread over
 # 75.5 ps at SS, where the tree stage measured 47.4 ps. The extremes are whole gate branches
-# (the earliest a BIST sequencer's, the latest a vertex bank collar's). Here the clock cells
-# that lead only to the latest or the earliest registers take a faster or a slower threshold
-# variant. The variants share every pin and obstruction shape, so no wire moves. A swap stays
-# only when the spread of the registers' arrival falls and neither the slow corner's setup nor
-# the fast corner's hold falls below its margin (or below its slack before, where that was
-# already under it). Sourced by the routed timing repair, which defines worst_slack,
-# worst_net_slew and the margins.
+# (the earliest a BIST sequencer's, the latest a vertex bank collar's). Here every clock cell
+# above the latest or the earliest registers, the root buffer aside, is tried with a faster or
+# a slower threshold variant, and the measured spread decides. The variants share every pin
+# and obstruction shape, so no wire moves. A swap stays only when the spread of the registers'
+# arrival falls and neither the slow corner's setup nor the fast corner's hold falls below its
+# margin (or below its slack before, where that was already under it). Sourced by the routed
+# timing repair, which defines worst_slack, worst_net_slew and the margins.
 
 # the clock gates and clock buffers have L, R and SL variants; step 1 is faster, -1 slower
 proc clock_vt_master { instance step } {

@@ -126,6 +126,27 @@ unset_dont_touch $muxes
 
 repair_both_modes $muxes 10
 
+# hold slack before the reroute
+# each endpoint within 50 ps at the fast corner, on the parasitics that the repair read, in
+# func and with bist_mode free as the repair times bist. The reroute's change is measured
+# against the routed database's own extraction afterwards.
+set hold_file [open [file join $::env(REPORTS_DIR) hold_before_reroute.tsv] w]
+puts $hold_file "endpoint\tmode\tslack_ps"
+foreach mode {func bist} {
+  if { $mode eq "bist" } {
+    unset_case_analysis [get_ports bist_mode]
+  }
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
+              -endpoint_path_count 1 -slack_max 50]
+  puts $hold_file "# $mode endpoints [sta::endpoint_count]"
+  foreach end $ends {
+    puts $hold_file [format "%s\t%s\t%.2f" [get_full_name [get_property $end endpoint]] $mode \
+      [get_property $end slack]]
+  }
+}
+close $hold_file
+read_constraints func
+
 # legalization
 # only new and resized cells move: the others are locked while the placer runs, so that the
 # routed wiring around them stays valid, and are set back to placed afterwards.

@@ -151,8 +151,21 @@ foreach macro [concat $vertex_banks $row_buffer $patch_table] {
 check_macros
 
 # tie cells, one for each load
+# the metal revision's pairs are held out, since the repair would give each load a new tie
+# and drop the unloaded tie-highs. They are held again once the spare stage has joined their
+# supply pins, which global_connect skips on a dont_touch cell.
+set revision_cells [lsearch -all -inline -glob [lmap instance [$block getInsts] {$instance getName}] *metal_revision/*]
+if { [llength $revision_cells] != 16 } {
+  error "expected 16 metal revision cells, found [llength $revision_cells]"
+}
+foreach name $revision_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
+}
+foreach name $revision_cells {
+  [$block findInst $name] setDoNotTouch 0
 }
 
 write_db $::env(OUTPUT_DB)

@@ -32,7 +32,11 @@ proc scan::clock_pin {inst} {
     return ""
 }
 
+# spare flops stay off the chains until an ECO takes one
 proc scan::is_register {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [scan::clock_pin $inst] ne "" && [$inst findITerm GCLK] eq "NULL"}]
 }

@@ -91,6 +91,12 @@ UNITS = {
     "top": ("top level, not assigned", 0x909090),
 }
 
+# spare cells and the metal revision pairs, drawn apart from the units
+SPARE = re.compile(r"^spare_g(\d{2,3})_")
+SPARE_COLOUR = 0x00D8F0
+REVISION = re.compile(r"metal_revision.*?(\d+)\D*$")
+REVISION_COLOUR = 0xFFF000
+
 # hierarchy prefixes, first match wins
 RULES = [
     (r"front/(point_input|reuse_cache)", "lookup"),
@@ -164,6 +170,8 @@ design = die = None
 cells = {}
 macros = {}
 taps = []
+spares = {}
+revision = {}
 loads = {}
 sources = {}
 pins = defaultdict(list)
@@ -176,7 +184,11 @@ for line in lines:
     elif word == "INST":
         name, kind, *box = rest.split()
         box = [float(value) for value in box]
-        if kind == "BLOCK":
+        if SPARE.match(name):
+            spares[name] = box
+        elif REVISION.search(name):
+            revision[name] = box
+        elif kind == "BLOCK":
             macros[name] = box
         elif kind == "CORE_WELLTAP":
             taps.append(box)
@@ -217,10 +229,10 @@ if len(macros) != 21:
 # top-level cells take the unit of most of their loads, or else of their sources
 # buffer chains resolve from the loads backwards, so the passes repeat until nothing changes.
 neighbours = {other for side in (loads, sources) for others in side.values() for other in others}
-unknown = neighbours - set(cells) - set(macros)
+unknown = neighbours - set(cells) - set(macros) - set(spares) - set(revision)
 if unknown:
     sys.exit(f"{len(unknown)} connected instances not listed, such as {sorted(unknown)[0]}")
-pending = set(loads)
+pending = set(loads) - set(spares) - set(revision)
 resolved = Counter()
 changed = True
 while pending and changed:
@@ -240,14 +252,25 @@ for name in pending:
 unassigned = [name for name in cells if name not in unit_of]
 if unassigned:
     sys.exit(f"{len(unassigned)} cells without hierarchy or connections, such as {unassigned[0]}")
-by_net = Counter(unit_of[name] for name in loads)
+by_net = Counter(unit_of[name] for name in loads if name not in spares and name not in revision)
 
-print(f"{len(cells)} standard cells, {len(taps)} tap and end cells, {len(macros)} macros")
+print(f"{len(cells)} standard cells, {len(spares)} spare cells, {len(revision)} revision cells, "
+      f"{len(taps)} tap and end cells, {len(macros)} macros")
 print(f"{len(loads)} top-level cells: {resolved['loads']} by their loads, {resolved['sources']} by their "
       f"sources, {len(pending)} not assigned")
 print(f"{'unit':28s} {'by name':>8s} {'by nets':>8s} {'total':>8s}")
 for unit, (label, _) in UNITS.items():
     print(f"{label:28s} {by_hierarchy[unit]:8d} {by_net[unit]:8d} {by_hierarchy[unit] + by_net[unit]:8d}")
+
+# spare groups and revision pairs
+spare_groups = defaultdict(list)
+for name, cell in spares.items():
+    spare_groups[SPARE.match(name).group(1)].append(cell)
+revision_pairs = defaultdict(list)
+for name, cell in revision.items():
+    revision_pairs[REVISION.search(name).group(1)].append(cell)
+if not spare_groups or not revision_pairs:
+    sys.exit(f"{len(spare_groups)} spare groups and {len(revision_pairs)} metal revision pairs in the database")
 
 # pin groups
 grouped = defaultdict(list)
@@ -302,6 +325,10 @@ def shade(colour, share):
 ink = layer(0x202020)
 arrows = [(layer(0x101010), layer(0xFFFFFF)) for _ in range(3)]
 outline = layer(0x303030, fill=False, width=2)
+revision_layer = layer(REVISION_COLOUR)
+revision_frame = layer(0x101010, fill=False, width=2)
+spare_layer = layer(SPARE_COLOUR)
+spare_frame = layer(0x101010, fill=False, width=1)
 macro_layers = {unit: layer(shade(colour, 0.8)) for unit, (_, colour) in UNITS.items()}
 pin_layers = {unit: layer(shade(UNITS[unit][1], -0.1) if unit else 0x202020)
               for unit in {group[2] for group in PIN_GROUPS}}
@@ -317,6 +344,20 @@ for name, cell in cells.items():
     centers[unit_of[name]].append(((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2))
 for tap in taps:
     box(tap_layer, *tap)
+
+# spares and revision pairs
+# each group is framed, because its cells are only a pixel or two wide at this scale. A revision
+# pair is drawn as one marker, about a micron across, for the same reason.
+for group in spare_groups.values():
+    for cell in group:
+        box(spare_layer, *cell)
+    box(spare_frame, min(cell[0] for cell in group) - 0.3, min(cell[1] for cell in group) - 0.3,
+        max(cell[2] for cell in group) + 0.3, max(cell[3] for cell in group) + 0.3)
+for pair in revision_pairs.values():
+    middle_x = (min(cell[0] for cell in pair) + max(cell[2] for cell in pair)) / 2
+    middle_y = (min(cell[1] for cell in pair) + max(cell[3] for cell in pair)) / 2
+    box(revision_layer, middle_x - 0.6, middle_y - 0.6, middle_x + 0.6, middle_y + 0.6)
+    box(revision_frame, middle_x - 0.6, middle_y - 0.6, middle_x + 0.6, middle_y + 0.6)
 
 # macros
 for name, (mx0, my0, mx1, my1) in macros.items():
@@ -383,6 +424,13 @@ box(outline, x0, row, x0 + 3.5, row + LABEL)
 text(ink, "B vertex bank, R row buffer half, L/H low/high half", x0 + 5, row, LABEL)
 box(tap_layer, columns[2], row, columns[2] + 3.5, row + LABEL)
 text(ink, f"tap and end cells ({len(taps):,})", columns[2] + 5, row, LABEL)
+row -= 4.5
+box(spare_layer, x0, row, x0 + 3.5, row + LABEL)
+box(spare_frame, x0, row, x0 + 3.5, row + LABEL)
+text(ink, f"spare cells ({len(spares):,} in {len(spare_groups)} groups)", x0 + 5, row, LABEL)
+box(revision_layer, columns[1], row, columns[1] + 3.5, row + LABEL)
+box(revision_frame, columns[1], row, columns[1] + 3.5, row + LABEL)
+text(ink, f"metal revision pairs ({len(revision_pairs)})", columns[1] + 5, row, LABEL)
 row -= 5
 stage = os.path.splitext(os.path.basename(os.environ["UNIT_DB"]))[0]
 text(ink, f"{design} {stage}: {len(cells):,} standard cells by unit, {len(macros)} macros; "
