@@ -68,3 +68,17 @@ $(addprefix clock-trace-,$(TRACE_RUNS)): clock-trace-%:
 	  TRACE_ROLE=$(trace_role_$(lastword $(subst _, ,$*))) TRACE_OUT=$(TRACE_WORK)/$* \
 	  openroad -no_init -exit -threads 2 tools/clock_trace.tcl > $(TRACE_WORK)/$*/trace.log 2>&1
 	grep "hold cells traced" $(TRACE_WORK)/$*/trace.log
+
+# hold slack moved by the routed repair's reroute
+# the routed repair stage writes each endpoint's fast corner hold slack before its reroute, and
+# the same endpoints are timed again on its database and extraction
+HOLD_BEFORE ?= $(REPORTS_DIR)/hold_before_reroute.tsv
+HOLD_AFTER_DESIGN ?= $(BUILD)/6_1_eco.odb
+
+.PHONY: hold-reroute
+hold-reroute:
+	mkdir -p $(CHECK_WORK)
+	HOLD_DB=$(HOLD_AFTER_DESIGN) HOLD_OUT=$(CHECK_WORK)/hold_after_reroute.tsv \
+	  openroad -no_init -exit -threads 4 tools/hold_reroute.tcl 2>&1 | tee $(CHECK_WORK)/hold_after_reroute.log
+	python3 tools/hold_reroute.py $(HOLD_BEFORE) $(CHECK_WORK)/hold_after_reroute.tsv | \
+	  tee $(CHECK_WORK)/hold_reroute.txt

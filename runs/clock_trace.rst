@@ -166,3 +166,98 @@ Report excerpt::
     clock gate       clock gate          760       19.4      44.6     548      548
     clock gate       macro feeder        726       11.3      29.7     505      168
     ungated          clock gate          108       33.4      41.1     107      107
+
+Clock cells by threshold variant, release 1.1
+---------------------------------------------
+
+The routed clock balance of release 1.1 swaps clock buffers and gates between their L, R and SL variants, and
+the trace now lists every cell that drives a clock net with its master family, its variant and the branches
+below it. The report gives the count of each variant, the branches that hold the R and SL cells with the mean
+arrival below each at SS, TT and FF (less the registers' mean at that corner), the same figures for the earliest
+and latest branches of L cells only, and the skew and mean insertion of the registers of ``clk`` at each corner.
+
+``make clock-trace`` ran on the release 1.1 database with the parasitics and register libraries of its
+sign-off run. Its arrival and hold-cell sections are the release trace's, line for line. For the figures before
+the balance it ran on the routed repair's database, which the balance changes only by threshold swaps, and on the
+final database, both with the flow's own extraction at all three corners, because the sign-off parasitics name
+the nets otherwise than the routed repair's database (``STA-1650``, which stops the trace). On the final database
+the flow's extraction gave the same arrivals as the sign-off parasitics.
+
+Of the 1,370 clock cells, 13 are not LVT.
+
+.. list-table:: Clock cells of release 1.1 by master family and variant
+   :header-rows: 1
+
+   * - family
+     - L
+     - R
+     - SL
+   * - ``BUFx12``
+     - 601
+     - 2
+     - 8
+   * - ``BUFx8``
+     - 625
+     - 1
+     - 0
+   * - ``BUFx4``
+     - 64
+     - 0
+     - 1
+   * - ``ICGx2``
+     - 67
+     - 0
+     - 1
+
+The R cells slow the two earliest branches: the two buffers below the gate of BIST sequencer 1 and one leaf
+buffer of the evaluator's ``product_gate``. The SL cells speed up seven late branches: the collar of vertex bank 2 (its gate,
+both buffers below it and ``clkbuf_branch_8`` above it), the collar of vertex bank 6, valid-bit banks 5 and 6 and
+the ``e3`` and ``s1`` gates of the reuse cache, and entry 0 of the queue.
+
+.. list-table:: ``clk`` registers in func mode, before and after the routed clock balance, ps
+   :header-rows: 1
+
+   * - corner
+     - skew before
+     - skew after
+     - mean insertion before
+     - mean insertion after
+   * - SS
+     - 83.1
+     - 49.2
+     - 326.0
+     - 325.8
+   * - TT
+     - 62.2
+     - 43.6
+     - 241.5
+     - 241.4
+   * - FF
+     - 50.8
+     - 41.6
+     - 194.0
+     - 194.0
+
+The balance chose its swaps on the slow corner's spread, and each swap buys less at the faster corners. The
+collar of vertex bank 2 moved from 45.9 to 21.1 ps after the registers' mean at SS, but only from 22.8 to 14.9 ps
+at FF. BIST sequencer 1 moved from 31.3 to 23.7 ps before the mean at SS, and from 22.9 to 20.5 ps at FF. The skew
+therefore fell by 33.9 ps at SS and by 9.2 ps at FF, and no corner lost. The mean insertion is unchanged at every
+corner. At FF the earliest and the latest branch are still those two, the ones that the balance changed most,
+while the five branches of L cells alone that are latest at SS sit 6.2 to 8.4 ps after the mean at FF.
+
+Report excerpt (release 1.1 database, sign-off parasitics)::
+
+  clk skew and mean insertion of the registers, func mode
+    corner       skew     mean
+    SS           49.2    325.8
+    TT           43.6    241.4
+    FF           41.6    194.0
+  R and SL clock cells, with the mean arrival of the branches below each less the registers' mean,
+  func mode, ps
+    clkbuf_1_0__f_bist\[1\].sequencer/gated_clk              BUFx12_ASAP7_75t_R   bist\[1\].sequencer/gate/integrated_gate                          27  -23.7  -22.1  -20.5
+    clkbuf_0_vertex_bank\[2\].memory/collar/gated_clk        BUFx12_ASAP7_75t_SL  vertex_bank\[2\].memory/collar/gate/integrated_gate               17   21.1   16.4   14.9
+    clkbuf_0_vertex_bank\[6\].memory/collar/gated_clk        BUFx12_ASAP7_75t_SL  vertex_bank\[6\].memory/collar/gate/integrated_gate               20   19.0   11.8    7.5
+
+The figures before the balance come from the routed repair's database, not from a database that the balance
+left, and the branch figures of the ``e3``, ``s1`` and ``product_gate`` branches before it are not reported. A
+leaf buffer's figures are those of its whole branch. Hold and setup at each corner are not part of the trace.

@@ -5,12 +5,13 @@
 #   TRACE_LIBS     the corner's Liberty files, space-separated
 #   TRACE_SDC      the mode's constraints
 #   TRACE_ROLE     slow, typical or fast, as the constraints' macro derates read it
-#   TRACE_OUT      a folder for clock.tsv and hold.tsv
+#   TRACE_OUT      a folder for clock.tsv, cells.tsv and hold.tsv
 # clock.tsv has a row for each clock pin of a register, lockup latch, clock gate and macro:
 # its branch, its kind and its rising arrival. hold.tsv has a row for each hold cell: the
 # worst hold path through it, the branches that launch and capture that path, their clock
 # arrivals, the path's slack (all in ps, the constraints' unit), the delay of the hold cells on it, and the cells on it that are
-# neither hold cells nor buffers.
+# neither hold cells nor buffers. cells.tsv has a row for each clock cell: its master, family,
+# threshold variant and the branches below it.
 
 foreach name {TRACE_DB TRACE_SPEF TRACE_LIBS TRACE_SDC TRACE_ROLE TRACE_OUT} {
   if { ![info exists ::env($name)] } {
@@ -154,6 +155,64 @@ foreach instance [$block getInsts] {
 }
 close $clock_file
 puts "clock pins traced: $pins, $unclocked with no arrival in this mode"
+
+# clock cells
+# every cell that drives a clock net, by master family and threshold variant, with the branches
+# of the clock pins below it. A clock gate heads its own branch, and a cell above several
+# branches is on the trunk.
+proc branches_below { instance } {
+  global branch_of_instance
+  set branches {}
+  foreach output [$instance getITerms] {
+    set net [$output getNet]
+    if { ![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [drives_clock $load] } {
+        foreach branch [branches_below $load] {
+          dict set branches $branch 1
+        }
+      } elseif { [dict exists $branch_of_instance [$load getName]] } {
+        dict set branches [dict get $branch_of_instance [$load getName]] 1
+      }
+    }
+  }
+  return [dict keys $branches]
+}
+
+set cell_file [open [file join $::env(TRACE_OUT) cells.tsv] w]
+puts $cell_file "cell\tmaster\tfamily\tvariant\tbranch\tbranches_below"
+set clock_cells 0
+foreach instance [$block getInsts] {
+  if { [[$instance getMaster] isBlock] || ![drives_clock $instance] } {
+    continue
+  }
+  set master [[$instance getMaster] getName]
+  if { ![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> family variant] } {
+    error "clock cell [$instance getName] has master $master, which is not a kit cell"
+  }
+  set branches [branches_below $instance]
+  if { [llength $branches] == 0 } {
+    error "clock cell [$instance getName] feeds no traced clock pin"
+  }
+  if { [string match ICG* $master] } {
+    set branch "gate [$instance getName]"
+  } elseif { [llength $branches] == 1 } {
+    set branch [lindex $branches 0]
+  } else {
+    set branch trunk
+  }
+  puts $cell_file [format "%s\t%s\t%s\t%s\t%s\t%s" [$instance getName] $master $family $variant \
+    $branch [join $branches ,]]
+  incr clock_cells
+}
+close $cell_file
+puts "clock cells traced: $clock_cells"
 
 # hold cells
 # the worst hold path through each hold cell's output. The delay that the hold cells give the

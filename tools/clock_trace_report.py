@@ -2,7 +2,7 @@
 
 Reads the folders that tools/clock_trace.tcl wrote, one per mode and corner (named MODE_CORNER,
 such as func_SS), and the cell kinds that tools/hold_cells.tcl listed, and prints the clock
-arrivals by branch and the hold cells by cause.
+arrivals by branch, the clock cells by threshold variant and the hold cells by cause.
 """
 
 import argparse
@@ -15,6 +15,8 @@ from collections import Counter, defaultdict
 
 HOLD_MARGIN = 10.0
 CHECKED = ["func_FF", "bist_FF", "shift_FF", "func_TT", "func_SS"]
+CORNERS = ["SS", "TT", "FF"]
+VARIANTS = ["L", "R", "SL"]
 
 
 def read_tsv(path):
@@ -81,16 +83,103 @@ def print_arrivals(label, rows, clock):
     return registers
 
 
+def print_clock_cells(trace, clock_rows, spreads):
+    """Clock cells by master family and threshold variant, and the arrivals below the R and SL ones."""
+    cells = None
+    for corner in CORNERS:
+        rows = read_tsv(os.path.join(trace, f"func_{corner}", "cells.tsv"))
+        if cells is not None and rows != cells:
+            sys.exit(f"clock_trace_report: func_{corner} lists other clock cells than func_{CORNERS[0]}")
+        cells = rows
+    for row in cells:
+        if row["variant"] not in VARIANTS or not row["branches_below"]:
+            sys.exit(f"clock_trace_report: unparsed clock cell row {row}")
+
+    print("\nclk skew and mean insertion of the registers, func mode")
+    print(f"  {'corner':<8} {'skew':>8} {'mean':>8}")
+    for corner in CORNERS:
+        skew, mean = spreads[corner]
+        print(f"  {corner:<8} {skew:>8.1f} {mean:>8.1f}")
+    for corner in CORNERS:
+        skew, mean = spreads[corner]
+        print(f"FIGURE clock_skew_{corner}_ps {skew:.1f}")
+        print(f"FIGURE clock_insertion_{corner}_ps {mean:.1f}")
+
+    families = defaultdict(Counter)
+    for row in cells:
+        families[row["family"]][row["variant"]] += 1
+    totals = Counter(row["variant"] for row in cells)
+    print("\nclock cells by master family and threshold variant")
+    print(f"  {'family':<12}" + "".join(f"{variant:>7}" for variant in VARIANTS))
+    for family in sorted(families):
+        print(f"  {family:<12}" + "".join(f"{families[family][variant]:>7}" for variant in VARIANTS))
+    print(f"  {'total':<12}" + "".join(f"{totals[variant]:>7}" for variant in VARIANTS))
+    for variant in VARIANTS:
+        print(f"FIGURE clock_cells_{variant} {totals[variant]}")
+
+    # each corner's clock pin arrivals by branch, and their mean less the registers' mean
+    below = {}
+    for corner in CORNERS:
+        arrivals = defaultdict(list)
+        for row in clock_rows[corner]:
+            if row["clock_port"] == "clk" and row["kind"] != "gate" and row["arrival_ps"] != "none":
+                arrivals[row["branch"]].append(float(row["arrival_ps"]))
+        below[corner] = arrivals
+
+    def offsets(branches):
+        figures = []
+        for corner in CORNERS:
+            values = [value for branch in branches for value in below[corner].get(branch, [])]
+            if not values:
+                sys.exit(f"clock_trace_report: no clock arrival at {corner} below {', '.join(branches)}")
+            figures.append(statistics.mean(values) - spreads[corner][1])
+        return len(values), figures
+
+    def short(branch):
+        return branch[5:] if branch.startswith("gate ") else branch
+
+    swapped = [row for row in cells if row["variant"] != "L"]
+    print("\nR and SL clock cells, with the mean arrival of the branches below each less the registers' mean,")
+    print("func mode, ps")
+    print(f"  {'cell':<56} {'master':<20} {'branch':<62} {'pins':>5}" + "".join(f"{corner:>7}" for corner in CORNERS))
+    held = set()
+    for row in sorted(swapped, key=lambda row: (row["branch"], row["cell"])):
+        branches = row["branches_below"].split(",")
+        held.update(branches)
+        pins, figures = offsets(branches)
+        branch = short(row["branch"])
+        if branch == "trunk":
+            gates = [short(name) for name in branches if name.startswith("gate ")]
+            branch = f"trunk above {gates[0]}" if len(gates) == 1 else f"trunk above {len(gates)} gates"
+        print(f"  {row['cell']:<56} {row['master']:<20} {branch:<62} {pins:>5}"
+              + "".join(f"{figure:>7.1f}" for figure in figures))
+
+    # the gate branches of L cells alone, for comparison
+    plain = {branch: offsets([branch]) for branch in below["SS"] if branch.startswith("gate ") and branch not in held}
+    ordered = sorted(plain, key=lambda branch: plain[branch][1][0])
+    print("\nthe earliest and latest clock gate branches with L cells only, the same figures")
+    print(f"  {'branch':<62} {'pins':>5}" + "".join(f"{corner:>7}" for corner in CORNERS))
+    for branch in ordered[:5] + ordered[-5:]:
+        pins, figures = plain[branch]
+        print(f"  {short(branch):<62} {pins:>5}" + "".join(f"{figure:>7.1f}" for figure in figures))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("trace", help="folder holding one folder per mode and corner")
     parser.add_argument("--kinds", required=True, help="hold cell kinds from tools/hold_cells.tcl")
     arguments = parser.parse_args()
 
-    # clock arrivals at SS and FF
-    for corner in ["SS", "TT", "FF"]:
+    # clock arrivals at SS, TT and FF
+    clock_rows = {}
+    spreads = {}
+    for corner in CORNERS:
         rows = read_tsv(os.path.join(arguments.trace, f"func_{corner}", "clock.tsv"))
-        print_arrivals(f"func {corner}", rows, "clk")
+        registers = print_arrivals(f"func {corner}", rows, "clk")
+        clock_rows[corner] = rows
+        spreads[corner] = (max(registers) - min(registers), statistics.mean(registers))
+
+    print_clock_cells(arguments.trace, clock_rows, spreads)
 
     # hold cells in every mode and corner
     kinds = {row["cell"]: row["kind"] for row in read_tsv(arguments.kinds)}
