@@ -126,6 +126,16 @@ unset_dont_touch $muxes
 
 repair_both_modes $muxes 10
 
+# patch table inputs
+# the reroute below took up to 24 ps of hold from the patch table's write data pins (19 ps in
+# release 1.1), and at most 16 ps from any other macro pin (runs/hold_reroute.rst). Those pins
+# are repaired once more to 25 ps. The clock pin's hold uncertainty replaces the constraints'
+# 8 ps, so it is set to 23 ps for this repair and then removed.
+set_clock_uncertainty -hold 23 [get_pins patch_table/table_macro/clk]
+repair_hold 10
+unset_clock_uncertainty -hold [get_pins patch_table/table_macro/clk]
+repair_design_with_margin
+
 # hold slack before the reroute
 # each endpoint within 50 ps at the fast corner, on the parasitics that the repair read, in
 # func and with bist_mode free as the repair times bist. The reroute's change is measured
