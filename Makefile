@@ -151,3 +151,4 @@ ci-layout:
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/picture.mk
+include flow/eco.mk

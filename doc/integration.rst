@@ -326,6 +326,80 @@ TT and FF with the other modes.
 Capture, with ``test_mode`` high and ``scan_enable`` low, has no constraints of its own, and neither its timing nor a
 capture simulation has been run. The shift simulation has no delays.
 
+Spare cells and metal revisions
+-------------------------------
+
+The base layers hold 78 groups of spare cells (1,326 cells, 156.9 um2) and the metal revision pairs of the ID
+register, as the specification gives them in section Spare cells and in section APB block and crossings. Every
+standard-cell site is within 18.9 um (Manhattan) of a spare of every kind. ``make views`` writes the spare list,
+``tessellator_backend.spares.csv``, with one line for each spare and each revision cell: its instance, group, kind,
+cell, lower-left corner in um, orientation and the nets on its pins. A spare whose input is on its group's
+``spare_gNN_tie_low`` net and whose outputs are open is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 12
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 312
+     - 18.2
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 156
+     - 13.6
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 156
+     - 13.6
+   * - ao21
+     - ``AO21x1_ASAP7_75t_L``
+     - 78
+     - 6.8
+   * - oa21
+     - ``OA21x2_ASAP7_75t_L``
+     - 78
+     - 8.0
+   * - xnor2
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 78
+     - 13.6
+   * - mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 78
+     - 10.2
+   * - buf
+     - ``BUFx4f_ASAP7_75t_L``
+     - 78
+     - 9.1
+   * - dff
+     - ``SDFHx1_ASAP7_75t_L``
+     - 156
+     - 56.9
+   * - tiehi, tielo
+     - ``TIEHIx1``, ``TIELOx1``
+     - 78 each
+     - 6.8
+
+A function fix in metal alone is made on the block's final database and handed back as new views. The fix is written
+as a change description in ``eco/`` with the commands ``take`` (a spare), ``break_tie`` (a spare input off its tie
+net), ``disconnect``, ``connect`` and ``net_of``, and a rule in ``flow/eco.mk`` names it. ``make eco-NAME`` builds
+the base from the checkout if it is not built, checks that the start database equals the base (the digest of its
+DEF), applies the change, rewires the loads of any changed net that misses slew, capacitance, setup or hold behind
+the nearest free spare buffer, routes only the changed nets, and writes the database, the stream and the views into
+``build/eco/NAME``. The stage refuses a change that adds, removes, moves or resizes a cell. Its sign-off configuration
+holds the base layers, the pins and the outline to the base in its ``[frozen]`` table, so the fix is known to need
+new masks for metal and via layers only.
+
+A taken flop needs its clock pin on a leaf net of the clock domain that it serves (``clk`` or ``apb_clk``), since the
+spare flops are off the tree, and its scan enable on ``scan_enable`` or its tie. It is not scan-tested unless the
+change also puts it on a chain. Each fix raises the metal revision: the load of each ID bit that changes moves from the
+tie-low of its pair to the tie-high beside it, ``registers/metal_revision/revision_bit[N].tie_high``.
+
 Views
 -----
 

@@ -12,7 +12,8 @@ set counted 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.+)_ASAP7_75t_[LR]$} $name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+  if {![regexp {^(.+)_ASAP7_75t_[LR]$} $name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]
+      || [$inst isDoNotTouch]} {
     continue
   }
   incr counted

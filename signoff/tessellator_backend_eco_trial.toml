@@ -1,0 +1,151 @@
+include = "signoff/tessellator_backend.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tessellator_backend/1_synth.v"
+odb = "build/eco/trial/6_final.odb"
+gds = "build/eco/trial/6_final.gds"
+
+[frozen]
+start = "build/eco/trial/start.odb"
+keep = ["base_layers", "pins", "outline"]
+reason = "a metal-only change of the released database: spare cells are taken and nets rewired, while every cell, the fill, the pins and the outline stay as released"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[routing]
+top_supply_layer = "M9"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis, by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[24]", "apb_rdata[31]", "triangle_data[47*]", "triangle_data[48*]", "triangle_data[49*]", "triangle_data[50*]", "triangle_data[510]", "triangle_data[511]"]
+reason = "bits 24 and 31 read zero in every register, the ID included, and bits 470 to 511 of the triangle word are reserved and zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]", "point_data[6*]", "patch_data[24*]", "patch_data[25*]"]
+reason = "reserved fields of the point and patch formats, and write data above the 24-bit registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n"]
+to = ["core_reset_sync.first_stage"]
+reason = "the core reset pin, asynchronous, synchronized by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_n"]
+to = ["apb_reset_sync.first_stage"]
+reason = "the APB reset pin, asynchronous, synchronized by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_sync.second_stage", "core_reset_sync.second_stage"]
+reason = "each domain's synchronized reset is synchronized again into the other domain for the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_transfer.acknowledge", "bist_transfer.request", "offset_transfer.acknowledge", "offset_transfer.offset_valid", "offset_transfer.request"]
+reason = "request and acknowledge of the four-phase handshakes, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["offset_transfer.held_offset"]
+to = ["offset_transfer.offset_x", "offset_transfer.offset_y"]
+reason = "the offset is held in the APB domain while the request is high, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_transfer.request_tag"]
+to = ["bist_transfer.result_tag"]
+reason = "the start's tag is held with the BIST request and taken back with the result"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_transfer.result_done", "bist_transfer.result_fail", "bist_transfer.result_tag"]
+to = ["registers.done_status", "registers.fail_status", "registers.bist_busy", "registers.bist_completed"]
+reason = "the BIST result is held in the core domain while the acknowledge is high, and taken when the synchronized acknowledge arrives"
+
+[[fault]]
+patch = "tests/faults/inflight_generation.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+patch = "tests/faults/forward_data_dropped.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+patch = "tests/faults/loaded_cleared_at_last.patch"
+fails = "bench:run/test=patch_order"
+
+[[fault]]
+patch = "tests/faults/bist_start_while_busy.patch"
+fails = "bench:run/test=bist_fail,macro_fault=_1_.memory.high_half,macro_fault_writes=640"
+
+[[fault]]
+patch = "tests/faults/bist_done_unreset.patch"
+command = "python3 tools/four_state_sim.py --work build/faults/four_state"
+says = "FOUR_STATE FAIL"
+
+[[fault]]
+name = "slvt_over_limit"
+build = "openroad -no_init -exit tests/faults/slvt_over_limit.tcl"
+command = "python3 tools/slvt_share.py build/tessellator_backend/6_final.odb --work build/faults/slvt_share"
+says = "is over the limit of 35%"
+
+[[fault]]
+name = "collar_extra_level"
+build = "openroad -no_init -exit tests/faults/collar_extra_level.tcl"
+command = "python3 tools/collar_levels.py build/tessellator_backend/6_final.odb --work build/faults/collar_levels"
+says = "2 logic levels between the collar and the pin"
+
+[[fault]]
+name = "macro_rotated"
+build = "openroad -no_init -exit tests/faults/macro_rotated.tcl"
+command = "python3 tools/check_floorplan.py --placed build/tessellator_backend/3_3_detail_place.odb --floorplan build/tessellator_backend/2_1_floorplan.odb --settings flow/config.mk flow/scripts/*.tcl"
+says = "FAIL macro_orientation"
+needs = ["build/tessellator_backend/3_3_detail_place.odb", "build/tessellator_backend/2_1_floorplan.odb"]
+
+[[fault]]
+name = "bist_read_bit_low"
+build = "openroad -no_init -exit tests/faults/bist_read_bit_low.tcl"
+command = "python3 tools/bist_netlist_sim.py build/tessellator_backend/6_final.odb --work build/faults/bist_netlist"
+says = "read of 014 gave 00000800"
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
+command = "python3 tools/scan_shift_sim.py build/tessellator_backend/6_final.odb --chains build/tessellator_backend/scan_chains.txt --work build/faults/scan_shift"
+says = "FIGURE scan_chains_failing 1"
+release = true
