@@ -103,3 +103,50 @@ What was not run
 The rerun stopped after the dump, so its reroute was not repeated and the slack after the reroute is the
 release build's. The endpoints that crossed 50 ps either way are counted but not in the distribution, and the
 dump keeps no slow-corner or setup figure.
+
+Release 1.2
+-----------
+
+The first clean build with spares (of 7632c6f) repaired hold to 10 ps before the reroute, and the reroute took the
+patch table's write data pins down by up to 24.4 ps (``wd_in[84]`` from 12.8 to -11.5 ps), while no other macro pin
+lost more than 16 ps. Its sign-off run missed FF hold by 1.1 ps there. Commit e8a3d51 repairs the patch table's
+inputs once more to 25 ps before the reroute. The clean build of e8a3d51 then gave, from its own dump and
+``make hold-reroute``:
+
+.. list-table:: Fast-corner hold slack of release 1.2 (e8a3d51), before and after the reroute, ps
+   :header-rows: 1
+
+   * -
+     - func
+     - bist
+   * - worst slack before
+     - 10.02
+     - -20.44
+   * - worst slack after
+     - -0.97
+     - -12.94
+   * - change, 1st percentile
+     - -6.41
+     - -6.18
+   * - change, median
+     - -0.01
+     - 0.00
+   * - change, 99th percentile
+     - 9.01
+     - 10.46
+   * - largest fall and rise
+     - -19.12, +19.91
+     - -19.12, +21.39
+   * - endpoints below 0, 5 and 10 ps after
+     - 1, 2, 85
+     - 29, 30, 119
+
+The bist column times bist as the stage does, with ``bist_mode`` free, and its misses before the reroute are the
+row buffer's collar inputs, which the repair could not mend in that mode (RSZ-0064). Sign-off times bist with
+``bist_mode`` held high and found FF hold met there (+0.5 ps in every mode). The func worst after the reroute,
+-0.97 ps on ``back/part_stage_3/out_data[54]``, was brought to +0.5 ps by the routed timing repair's threshold swaps.
+
+In both releases 1% of the endpoints lose 6 to 7 ps in the reroute, and the largest falls are 19 to 24 ps on a few
+endpoints, mostly the patch table's write data pins. A 10 ps margin therefore covers all but about 1% of the
+endpoints, which the threshold swaps after the reroute then meet. A smaller margin would leave more to the swaps,
+which have run out on some of these pins in both releases.

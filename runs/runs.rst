@@ -316,3 +316,39 @@ frozen with it.
      - 0 (DRC and router)
      - SIGNOFF PASS, 30 checks; lock, every fault and the record compared
      - Release 1.1, Release run
+   * - 7632c6f
+     - clean clone, flow to the final stream; ``signoff run --only slack``
+     - +10.8 (SS)
+     - 0.0
+     - -1.1 (FF, func and shift)
+     - 0
+     - 0 (router)
+     - slack FAIL on ``patch_table/table_macro/wd_in[84]``, which the routed repair's reroute took from 12.8 to -11.5 ps; spares kept, 1,961 hold cells after the routed repair
+     - Release 1.2 candidate, Builds; Hold slack moved by the routed repair's reroute, Release 1.2
+   * - e8a3d51
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record`` (2 h 1 min), release 1.2 candidate
+     - +10.7 (SS)
+     - 0.0
+     - +0.5 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL, 26 passed; ``clocks`` (clock slew 67.4 ps at TT on one pin) and ``faults`` (fault script); own checks and read-back pass; ``clk`` skew 43.7 ps at SS; 2,061 hold cells; 78 spare groups
+     - Release 1.2 candidate; Spare cells of release 1.2
+   * - e8a3d51 base, addfd95
+     - ``signoff run --only faults`` on the e8a3d51 database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - faults PASS, 8 of 8, with the fault script that skips dont_touch cells
+     - Release 1.2 candidate, Builds
+   * - e8a3d51 base, addfd95
+     - ``make eco-trial`` and a whole sign-off run of the ECO configuration
+     - +10.7 (SS)
+     - 0.0
+     - +0.5 (FF)
+     - -
+     - 0 (router)
+     - ECO_ROW_RESULT; 4 nets rerouted, V1 to M5 changed
+     - Metal-only ECO trial

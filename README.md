@@ -13,8 +13,47 @@ sixteen vertex-bank macros (B0 to B7, low and high halves) in the north-west, th
 north edge and the four row-buffer halves (R0, R1) in the north-east. Points and patches enter along the south edge,
 triangles leave along its east half, and the APB and test pins sit on the north edge. The arrows follow the data
 from the point input through the lookup, the evaluator and snapper, and assembly and edge setup to the output
-stage. It is drawn by `make picture`. The routed layout with its routing density is `runs/routed.png`, and the
+stage. Spare groups are drawn in cyan and the metal revision pairs in yellow. It is drawn by `make picture`. The routed layout with its routing density is `runs/routed.png`, and the
 global-route congestion map is `runs/congestion.png`.
+
+## Release 1.2 (candidate, not signed off)
+
+Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
+alone after the base layers are built, and software can tell a metal revision from the base. The function is
+unchanged, and ID still reads 0x7E550100. Its candidate is the clean build of commit e8a3d51, from an empty build
+folder by one `make signoff SIGNOFF_FLAGS=--record` (2 hours 1 minute). It is **not signed off**: the sign-off
+command failed `clocks` (clock slew 67.4 ps at TT against 60 ps on one port register's clock pin) and `faults` (the
+planted SLVT fault's script stopped on the dont_touch revision cells, fixed in addfd95 and passing 8 of 8 on that
+database by `--only faults`). Both stand in signoff/pending, with the hold-cell miss below. Every other check passed,
+with the own checks and the views' read-back (*Release 1.2 candidate*, `runs/release_1_2.rst`).
+
+What changed and why:
+
+* the low byte of ID is the metal revision, 0 in the base. Each bit has a tie-high and a tie-low cell side by side
+  beside the APB block (`rtl/metal_revision.sv`), and a metal change moves the bit's load to the tie-high;
+* a spare stage (2_6_spares) places 78 spare groups FIRM and dont_touch before global placement: inverters, NAND2,
+  NOR2, AO21, OA21, XNOR2, an AO22 used as a mux, a BUFx4f, two scan flops and the group's own ties, all inputs on the
+  group's tie-low. The plan, with the choice to keep the spare flops off the tree and the chains, is in the
+  specification, section Spare cells. Every site is within 18.9 um of a spare of every kind, and the spares take
+  1.48% of the standard-cell area (*Spare cells of release 1.2*, `runs/spares.rst`). `make check-spares` measures this
+  and holds every spare unchanged from placement to the final database;
+* the metal-only ECO stage, `make eco-NAME` (`flow/eco.mk`, `flow/scripts/metal_eco.tcl`), edits only connections
+  and spare cells of the base's final database, routes only the changed nets and writes the stream and views. Its
+  trial, a spare inverter pair ahead of `offset_y[4]`, ran on the 1.2 candidate: 4 nets rerouted, V1 to M5 changed,
+  no slack moved but the register's own, and the sign-off run of `signoff/tessellator_backend_eco_trial.toml` gave
+  SIGNOFF_ECO_SHORT (*Metal-only ECO trial*, `runs/eco_trial.rst`). The same record maps the 1.3 offset fix onto a
+  spare NOR2 9.1 um from its register. The integration notes, section Spare cells and metal revisions, say how to
+  use the spares and the stage;
+* the routed repair now repairs the patch table's inputs to 25 ps of hold, since its reroute took up to 24.4 ps from
+  them (*Hold slack moved by the routed repair's reroute*), and the clock trace reports the clock cells by threshold
+  variant at SS, TT and FF.
+
+Against 1.1: setup at SS +10.7 ps, hold at FF +0.5 ps in every mode, `clk` skew 43.7/32.7/29.7 ps at SS/TT/FF
+(target 60 at SS), mean insertion 302.4 ps (limit 312.7), port skew 15.4 ps, IR drop 1.94%, overflow 0 at global
+route, standard-cell area without spares 10,595.0 um2 (+0.16%), wire length 489,123 um (-0.8%), power at TT 189.366 mW
+(+0.015%, an estimate). Missed: hold cells 2,061 against 1,877 (+9.8%, target within 2%) and against the 1,500 target,
+and the clock slew at TT on one pin. Open: both sign-off failures need a new clean build, and `signoff run --release`
+has not been run on 1.2. Releases 1.0 and 1.1 stay buildable from their commits.
 
 ## Release 1.1
 
