@@ -75,7 +75,29 @@ No spare buffer was needed. The four rerouted nets are the register's old data n
 tie-low net. M1 and every layer from V5 up are those of the base. With ten threads the stage took 7 minutes 41 seconds
 from the checked start to the database, the stream 1 minute 41 seconds and the views 7 minutes.
 
-SIGNOFF_ECO_RESULT
+A whole sign-off run of ``signoff/tessellator_backend_eco_trial.toml`` on the result, in its own out folder, gave
+SIGNOFF FAIL, 27 checks passed. ``frozen`` passed: the base layers, fill included, the pins and the outline equal the
+start. ``equiv`` against the synthesized netlist, ``routing``, ``drc``, ``lvs`` and ``slack`` passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 264 s
+   PASS  slack        54 of 54 items passed, 282 s
+   PASS  routing      6 of 6 items passed, 614 s
+   PASS  drc          3 of 3 items passed, 744 s
+   FAIL  clocks       21 of 24 items passed, 610 s
+           fail slew/func/TT: 67.389 ps (at most 60), back/triangle_output/triangle_valid$_SDFFE_PP0P_/CLK; 1 of 8653 pins over
+   ERROR faults       6 of 8 items passed, 124 s
+           error slvt_over_limit: the command fails without the fault: FAIL
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tessellator_backend_eco_trial: run once with --record, and commit it
+   SIGNOFF FAIL tessellator_backend_eco_trial (not signed off): 27 passed; failed: clocks, faults, record; not applicable: lock, antenna, rebuilt, levels
+
+The clock slew miss is the base's, on a pin that the change does not touch. The two faults fail because the ECO
+configuration repeats the base's ``[[fault]]`` entries, whose commands name the base's database, and a fault's copy of
+the project holds only the ECO's (``slvt_share: cannot run: database build/tessellator_backend/6_final.odb does not
+exist``). Those entries must name the ECO's database, and the configuration needs a recorded row. Both are open.
 
 The 1.3 change on paper
 -----------------------

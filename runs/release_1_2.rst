@@ -120,3 +120,6 @@ The wire length and power include the spares' tie nets and leakage and still lie
 not measured apart. The hold cells grew at every stage: 834 after the tree against 724, and 503 on scan inputs
 against 405. The spares moved the placement, and with it the chain order and the tree's branches, and the patch
 table's 25 ps repair took 100 cells. No attempt to recover them has been made in this release.
+
+A CI dry run, ``bash .ci/run`` on a clean clone of d260b8e with an empty HOME, passed: 4 passed, 0 failed, in 12
+minutes. Its flow through detailed placement runs the spare stage.

@@ -350,5 +350,5 @@ frozen with it.
      - +0.5 (FF)
      - -
      - 0 (router)
-     - ECO_ROW_RESULT; 4 nets rerouted, V1 to M5 changed
+     - SIGNOFF FAIL, 27 passed; frozen, equiv, routing, drc and slack pass; clocks (the base's slew miss), faults and record fail on the ECO configuration; 4 nets rerouted, V1 to M5 changed
      - Metal-only ECO trial

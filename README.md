@@ -41,7 +41,7 @@ What changed and why:
   and spare cells of the base's final database, routes only the changed nets and writes the stream and views. Its
   trial, a spare inverter pair ahead of `offset_y[4]`, ran on the 1.2 candidate: 4 nets rerouted, V1 to M5 changed,
   no slack moved but the register's own, and the sign-off run of `signoff/tessellator_backend_eco_trial.toml` gave
-  SIGNOFF_ECO_SHORT (*Metal-only ECO trial*, `runs/eco_trial.rst`). The same record maps the 1.3 offset fix onto a
+  SIGNOFF FAIL with `frozen`, `equiv`, `routing`, `drc` and `slack` passing; its failures are the base's clock slew and two faults and a record row that the ECO configuration does not yet name (*Metal-only ECO trial*, `runs/eco_trial.rst`). The same record maps the 1.3 offset fix onto a
   spare NOR2 9.1 um from its register. The integration notes, section Spare cells and metal revisions, say how to
   use the spares and the stage;
 * the routed repair now repairs the patch table's inputs to 25 ps of hold, since its reroute took up to 24.4 ps from
@@ -195,7 +195,9 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make picture` | the floorplan picture by unit, `doc/floorplan.png`, from the final database |
 | `make pictures` | the routed picture (macros, power straps, routing density) and the global-route congestion map, into the build folder |
 | `make clock-trace` | clock arrivals by branch and every hold cell's worst path, in each mode and corner, on the sign-off run's database and parasitics (`runs/clock_trace.rst`) |
-| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share and collar logic levels |
+| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share, collar logic levels and the spare report (`make check-spares`) |
+| `make hold-reroute` | hold slack at FF before and after the routed repair's reroute (`runs/hold_reroute.rst`) |
+| `make eco-trial` | the metal-only ECO stage with `eco/trial_inverter_pair.tcl` on the base's final database, into `build/eco/trial/` (outside `make signoff`); `signoff run signoff/tessellator_backend_eco_trial.toml` judges it, with the `[frozen]` table |
 | `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 2 hours from an empty build on 15 cores; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
 | `signoff run signoff/tessellator_backend.toml --release` | the release bars on the built database, with nothing open and the recorded figures compared |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
