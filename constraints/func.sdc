@@ -35,12 +35,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # macro derates
 # the macros' liberty is typical only. Their delays are scaled to the corner by the ratio of the kit's own flops (1.45
 # from TT to SS, 0.73 from TT to FF) with the 5% variation on top, and the other side keeps the 10% that a typical-only
-# view needs. With no corner named, as in a flow session that holds both corners, both scalings stand.
+# view needs. Their setup checks take the late ratio too, since -cell_delay leaves timing checks at the typical
+# figure. With no corner named, as in a flow session that holds both corners, both scalings stand.
 set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "any"}]
 set macro_late [dict get [dict create slow [expr {1.45 * 1.05}] typical 1.10 fast 1.10 any [expr {1.45 * 1.05}]] $corner_role]
 set macro_early [dict get [dict create slow 0.90 typical 0.90 fast [expr {0.73 * 0.95}] any [expr {0.73 * 0.95}]] $corner_role]
 set_timing_derate -late -cell_delay $macro_late $macro_cells
+set_timing_derate -late -cell_check $macro_late $macro_cells
 set_timing_derate -early -cell_delay $macro_early $macro_cells
 
 source /opt/signoff/sdc.tcl

@@ -48,12 +48,12 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what = "constant_output"
-names = ["apb_rdata[24]", "apb_rdata[31]", "triangle_data[47*]", "triangle_data[48*]", "triangle_data[49*]", "triangle_data[50*]", "triangle_data[510]", "triangle_data[511]"]
+names = ["apb_rdata[24]", "apb_rdata[31]", "triangle_data[470]", "triangle_data[471]", "triangle_data[472]", "triangle_data[473]", "triangle_data[474]", "triangle_data[475]", "triangle_data[476]", "triangle_data[477]", "triangle_data[478]", "triangle_data[479]", "triangle_data[480]", "triangle_data[481]", "triangle_data[482]", "triangle_data[483]", "triangle_data[484]", "triangle_data[485]", "triangle_data[486]", "triangle_data[487]", "triangle_data[488]", "triangle_data[489]", "triangle_data[490]", "triangle_data[491]", "triangle_data[492]", "triangle_data[493]", "triangle_data[494]", "triangle_data[495]", "triangle_data[496]", "triangle_data[497]", "triangle_data[498]", "triangle_data[499]", "triangle_data[500]", "triangle_data[501]", "triangle_data[502]", "triangle_data[503]", "triangle_data[504]", "triangle_data[505]", "triangle_data[506]", "triangle_data[507]", "triangle_data[508]", "triangle_data[509]", "triangle_data[510]", "triangle_data[511]"]
 reason = "bits 24 and 31 read zero in every register, the ID included, and bits 470 to 511 of the triangle word are reserved and zero"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]", "point_data[6*]", "patch_data[24*]", "patch_data[25*]"]
+names = ["apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]", "point_data[60]", "point_data[61]", "point_data[62]", "point_data[63]", "patch_data[246]", "patch_data[247]", "patch_data[248]", "patch_data[249]", "patch_data[250]", "patch_data[251]", "patch_data[252]", "patch_data[253]", "patch_data[254]", "patch_data[255]"]
 reason = "reserved fields of the point and patch formats, and write data above the 24-bit registers"
 
 [[crossing]]
@@ -119,14 +119,14 @@ says = "FOUR_STATE FAIL"
 
 [[fault]]
 name = "slvt_over_limit"
-build = "openroad -no_init -exit tests/faults/slvt_over_limit.tcl"
-command = "python3 tools/slvt_share.py build/tessellator_backend/6_final.odb --work build/faults/slvt_share"
+build = "env FAULT_DB=build/eco/trial/6_final.odb openroad -no_init -exit tests/faults/slvt_over_limit.tcl"
+command = "python3 tools/slvt_share.py build/eco/trial/6_final.odb --work build/faults/slvt_share"
 says = "is over the limit of 35%"
 
 [[fault]]
 name = "collar_extra_level"
-build = "openroad -no_init -exit tests/faults/collar_extra_level.tcl"
-command = "python3 tools/collar_levels.py build/tessellator_backend/6_final.odb --work build/faults/collar_levels"
+build = "env FAULT_DB=build/eco/trial/6_final.odb openroad -no_init -exit tests/faults/collar_extra_level.tcl"
+command = "python3 tools/collar_levels.py build/eco/trial/6_final.odb --work build/faults/collar_levels"
 says = "2 logic levels between the collar and the pin"
 
 [[fault]]
@@ -138,14 +138,14 @@ needs = ["build/tessellator_backend/3_3_detail_place.odb", "build/tessellator_ba
 
 [[fault]]
 name = "bist_read_bit_low"
-build = "openroad -no_init -exit tests/faults/bist_read_bit_low.tcl"
-command = "python3 tools/bist_netlist_sim.py build/tessellator_backend/6_final.odb --work build/faults/bist_netlist"
+build = "env FAULT_DB=build/eco/trial/6_final.odb openroad -no_init -exit tests/faults/bist_read_bit_low.tcl"
+command = "python3 tools/bist_netlist_sim.py build/eco/trial/6_final.odb --work build/faults/bist_netlist"
 says = "read of 014 gave 00000800"
 release = true
 
 [[fault]]
 name = "scan_chain_cut"
-build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
-command = "python3 tools/scan_shift_sim.py build/tessellator_backend/6_final.odb --chains build/tessellator_backend/scan_chains.txt --work build/faults/scan_shift"
+build = "env FAULT_DB=build/eco/trial/6_final.odb openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
+command = "python3 tools/scan_shift_sim.py build/eco/trial/6_final.odb --chains build/tessellator_backend/scan_chains.txt --work build/faults/scan_shift"
 says = "FIGURE scan_chains_failing 1"
 release = true

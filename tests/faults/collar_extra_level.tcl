@@ -6,7 +6,9 @@ if {[file type build] eq "link"} {
   exit 1
 }
 
-read_db build/tessellator_backend/6_final.odb
+# the ECO configurations plant it in their own final database
+set final_db [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/tessellator_backend/6_final.odb"}]
+read_db $final_db
 set block [ord::get_db_block]
 
 set macro [$block findInst {vertex_bank\[3\].memory/low_half}]
@@ -21,4 +23,4 @@ $pin disconnect
 $pin connect $buffered_net
 puts "buffered [$collar_net getName] to [$macro getName]/raddr_in\[2\]"
 
-write_db build/tessellator_backend/6_final.odb
+write_db $final_db

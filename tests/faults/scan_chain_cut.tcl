@@ -14,7 +14,9 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
-read_db build/tessellator_backend/6_final.odb
+# the ECO configurations plant it in their own final database
+set final_db [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/tessellator_backend/6_final.odb"}]
+read_db $final_db
 set block [ord::get_db_block]
 
 set cell [$block findInst $chain_cell]
@@ -27,4 +29,4 @@ $scan_input disconnect
 $scan_input connect $tie_net
 puts "cut chain 5 at $chain_cell"
 
-write_db build/tessellator_backend/6_final.odb
+write_db $final_db

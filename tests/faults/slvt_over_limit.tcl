@@ -5,7 +5,9 @@ if {[file type build] eq "link"} {
   exit 1
 }
 
-read_db build/tessellator_backend/6_final.odb
+# the ECO configurations plant it in their own final database
+set final_db [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/tessellator_backend/6_final.odb"}]
+read_db $final_db
 set database [ord::get_db]
 
 set counted 0
@@ -27,4 +29,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "swapped $swapped of $counted cells to SLVT"
 
-write_db build/tessellator_backend/6_final.odb
+write_db $final_db
