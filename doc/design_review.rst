@@ -65,9 +65,9 @@ First review
      - An APB reset alone after an odd number of offset writes leaves a toggle pair out of step, so the core's offset
        depends on the parity of earlier writes. A core reset alone after a BIST test sees the old start toggle and
        runs a second, unrequested test.
-     - Four-phase handshakes with held data. Each reset is synchronized into the other domain, and a handshake
-       returns to idle without an event while either reset is asserted. The offset is sent again when the core
-       leaves reset.
+     - Four-phase handshakes with held data. The core reset is synchronized into the APB domain and the APB reset
+       pin into the core domain, and a handshake returns to idle without an event while either reset is asserted.
+       The offset is sent again when the core leaves reset.
      - reset_core and reset_apb runs, each reset alone in mid-traffic after odd and even numbers of writes and after
        a BIST test, with an access in the first cycle after the reset ends
    * - R6

@@ -56,8 +56,10 @@ Clocks and resets
      - 10 ns
      - in phase with ``clk`` in shift, where the tester drives both
 
-``reset_n`` and ``apb_reset_n`` are asynchronous at the pins and are synchronized inside the block by two plain flops
-each. They must stay low for at least four cycles of their own clock with that clock running. Either reset may be
+``reset_n`` and ``apb_reset_n`` are asynchronous at the pins. ``reset_n`` is synchronized to ``clk`` by two plain
+flops, and ``apb_reset_n`` by two plain flops on each clock, so that the core sees an APB reset while the pin is low.
+Each must stay low for at least four cycles of its own clock with that clock running, and ``clk`` must also run while
+``apb_reset_n`` is low. Either reset may be
 applied alone. What each does is given in *Tessellator back end interface*, section Resets.
 
 The stream ports are timed against the mean clock arrival at the block's registers. The budgets outside the block are
@@ -216,10 +218,11 @@ the macros. It runs as follows.
 
 #. Hold ``reset_n`` low, set ``bist_mode`` high, keep ``test_mode`` and ``scan_enable`` low, and release
    ``reset_n``.
-#. Wait at least four ``apb_clk`` cycles after ``bist_mode`` has changed and after ``apb_reset_n`` has been released,
-   because the APB side sees ``bist_mode`` through a synchronizer.
+#. Begin the start's setup phase at least four ``apb_clk`` cycles after ``bist_mode`` has changed and after
+   ``apb_reset_n`` has been released, because the APB side sees ``bist_mode`` through a synchronizer.
 #. Write 1 to BIST_CTRL. The start sets busy, clears done, fail and both status registers, and increments the tag.
-#. Poll BIST_CTRL until busy reads 0 with done set and the tag of the start, or wait for ``bist_done`` to rise.
+#. Poll BIST_CTRL until busy reads 0 with done set and the tag of the start. Waiting for ``bist_done`` to rise
+   serves only where no APB reset has come during a test, since a test under way at an APB reset also raises it.
 #. Read BIST_FAIL, and BIST_DONE if the macros are to be checked one by one.
 #. Hold ``reset_n`` low, set ``bist_mode`` low and release ``reset_n`` before traffic resumes.
 

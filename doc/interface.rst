@@ -167,16 +167,21 @@ reason has ended.
 * ``bist_mode`` is high
 * the core has left reset and the viewport offset has not yet arrived from the APB domain
 * a FIRST point waits in the input register for its slot to be loaded
-* the issue cycles already accepted and not yet taken by edge setup reach the queue's limit, which follows from
-  ``triangle_ready`` low or from triangles that need more edges than the edge setup units give in one cycle. Each
-  point is counted at its transfer as the cycles that its triangle needs in the worst case, so the latency bound
-  holds for any topology.
+* the issue cycles counted for accepted points leave no room for another point. Each point is counted at its
+  transfer as the edge setup cycles of its triangle, at most M (3, 2 or 1 with 1, 2 or 3 units), as *Tessellator back
+  end specification*, section Latency and credits, defines them. ``point_ready`` is low while the cycles counted and
+  not yet taken from the queue by edge setup exceed 12 - M, which follows from ``triangle_ready`` low or from
+  triangles that need more edges than the units give in one cycle. It is also low while a backlog that adds each
+  point's cycles at its transfer and falls by one at every edge at which it is above zero exceeds 8 - M, which
+  follows from a burst of such triangles after idle. Together the two hold the latency bound for any topology.
 
 ``patch_ready`` is low only for the reasons below, with the same allowance of one cycle.
 
 * the core is in reset
 * ``bist_mode`` is high
-* a FIRST point reads the patch table, for one cycle
+* a FIRST point reads the patch table in the cycle in which it leaves the input register: the cycle after its
+  transfer, or after its descriptor has been written if it waits, or after the point ahead of it has left. The read
+  delays the write of a waiting descriptor by one cycle.
 * the descriptor held in the patch input register is for a slot that is still loaded
 * a descriptor was transferred at the previous edge, so descriptors are taken at most every second cycle. A
   patch has at least three points, so this never limits the point rate.
@@ -208,7 +213,8 @@ Point format
      - last point of a patch, copied to the LAST flag of the triangle that it completes
    * - 40
      - EMIT
-     - the point completes a triangle, 0 on a patch's first two points
+     - the point completes a triangle. It is 0 on a patch's first two points. A later point with EMIT clear enters the
+       vertex window and completes no triangle.
    * - 43:41
      - REF0
      - window entry of vertex V0, by age (0 is the vertex of the point just before this one)
@@ -234,7 +240,7 @@ Point format
      -
      - reserved, ignored
 
-Bits 63 to 38 form the topology code. The points after a patch's FIRST point belong to that patch until the next
+On a point with EMIT clear, LAST and bits 59:41 are ignored. Bits 63 to 38 form the topology code. The points after a patch's FIRST point belong to that patch until the next
 FIRST point.
 
 Patch format
@@ -380,7 +386,8 @@ the descriptor's transfer if that is later. The planned latency is about 14 cycl
 
 Throughput is measured on a stream of factor-16 patches (258 points for 256 triangles) whose descriptors are loaded
 ahead of their points, with a point offered in each cycle and ``triangle_ready`` high. It is the number of triangles
-out divided by the cycles from the first accepted point to the last triangle out, and it is at least 0.98.
+out divided by the cycles from the first accepted point to the last triangle out. It is at least 0.98 with
+``EDGE_UNITS`` 2 and 3. With one unit it is 0.5957, as measured by the bench's workload run.
 
 Registers
 ---------
@@ -473,8 +480,10 @@ Resets
 ------
 
 ``reset_n`` and ``apb_reset_n`` must be held low for at least four cycles of their own clock, with the clock running.
-The block enters reset a few cycles after the pin falls and leaves it a few cycles after the pin rises, at edges of its
-own clock. Points and descriptors transferred before the readies fall are lost with the reset, as are the triangles not
+``point_ready``, ``patch_ready`` and ``triangle_valid`` are low from the fourth ``clk`` edge after ``reset_n`` falls,
+and, with ``bist_mode`` low, ``patch_ready`` is high again from the fourth ``clk`` edge after it rises. ``apb_ready`` is
+low from the third ``apb_clk`` edge after ``apb_reset_n`` falls, and an access completes from the third ``apb_clk``
+edge after it rises. Points and descriptors transferred before the readies fall are lost with the reset, as are the triangles not
 yet transferred.
 
 .. list-table::
@@ -502,18 +511,22 @@ yet transferred.
 
 A core reset alone leaves the APB registers as they are, so reads during and after it return the held values. A write
 during a core reset takes effect in the APB register. After the reset, ``patch_ready`` rises and the first descriptor
-is accepted. ``point_ready`` stays low until the APB side has sent the current offset again, and the first point is
-accepted after that. A BIST test under way is stopped, and if busy is still set and ``bist_mode`` is high, the test
+is accepted. ``point_ready`` stays low until the APB side has sent the current offset again, within 20 ``apb_clk`` cycles after
+the core leaves reset, or after the APB reset ends if that is later, and the first point is accepted after that. A BIST test under way is stopped, and if busy is still set and ``bist_mode`` is high, the test
 runs again from the start once the core has left reset.
 
 An APB reset alone clears OFFSET_X, OFFSET_Y, busy, the tag, done, fail and both status registers. The core keeps
 running with the offset that it holds until the next write of OFFSET_X or OFFSET_Y, so the offset registers can read
-zero while the core uses an earlier value. A test under way in the core runs to its end and shows its result on
-``bist_done`` and ``bist_fail``, but the APB registers do not take its status. An access whose access phase lasts
-into the end of the reset completes in the first cycle after it, with the registers at their reset values.
+zero while the core uses an earlier value. A write of OFFSET_X or OFFSET_Y that completes less than 20 ``apb_clk``
+cycles before ``apb_reset_n`` falls, or after it falls, may not reach the core. A test under way in the core runs to its end and shows its result on
+``bist_done`` and ``bist_fail``, but the APB registers do not take its status. A start written after the reset gets a
+test of its own, which runs once that test has ended. ``bist_done`` rises at the end of each of the two, and BIST_CTRL
+shows done only after the second. An access whose access phase lasts into the end of the reset completes in the first
+cycle after it, with the registers at their reset values.
 
-When both resets are asserted, ``point_ready`` rises only after the APB reset has ended and the offset, now zero, has
-reached the core.
+When both resets are asserted, in either order and at power-up, ``point_ready`` rises only after the APB reset has
+ended and the offset, now zero, has reached the core. From a few ``clk`` cycles after ``apb_reset_n`` falls until the
+APB block has left reset, the core takes no offset and starts no test, whether or not the core reset has ended.
 
 Modes and test pins
 -------------------
@@ -522,7 +535,7 @@ Modes and test pins
 held in reset, ``bist_mode`` is set high and the reset is released. The test is started and polled through
 BIST_CTRL. The core is then held in reset again, ``bist_mode`` is set low and the reset is released before traffic
 resumes, because the test has destroyed the contents of the macros. While ``bist_mode`` is high, ``point_ready``,
-``patch_ready`` and ``triangle_valid`` are low.
+``patch_ready`` and ``triangle_valid`` are low from the second ``clk`` edge after it rises.
 
 In shift mode ``test_mode`` and ``scan_enable`` are high and both clocks run at 10 ns in phase. ``reset_n`` and
 ``apb_reset_n`` are held high during shift. ``scan_in`` and ``scan_out`` carry the 16 chains, and the chain list gives
@@ -569,9 +582,13 @@ Registers and crossings
   the old y. When both must change together, they are written while no FIRST point is sent.
 * During a test, BIST_CTRL reads busy set, done and fail clear and the current tag, and BIST_DONE and BIST_FAIL read
   zero. A start fails with ``apb_slverr``.
+* A start is judged against busy and ``bist_mode`` as the APB block sees them in the cycle before the start completes,
+  which is its setup phase. A start whose setup phase still sees busy set, or does not yet see ``bist_mode`` high,
+  fails with ``apb_slverr`` and has no effect, even when busy clears or ``bist_mode`` is seen at the edge that begins
+  its access phase.
 * A start while ``bist_mode`` is low fails with ``apb_slverr`` and starts nothing. The APB side sees ``bist_mode``
-  through a synchronizer, which reads low while the APB side is in reset, so a start is written at least four
-  ``apb_clk`` cycles after ``bist_mode`` has changed and after ``apb_reset_n`` has been released.
+  through a synchronizer, which reads low while the APB side is in reset, so a start must be one whose setup phase
+  begins at least four ``apb_clk`` cycles after ``bist_mode`` has changed and after ``apb_reset_n`` has been released.
 * A start during a core reset, or just before one, is kept. The test starts once the core leaves reset with
   ``bist_mode`` high, and busy stays set until it completes. If ``bist_mode`` is low by then, busy is cleared and done
   stays clear.

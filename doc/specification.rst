@@ -184,8 +184,11 @@ the last point of one patch has entered E1 before the patch after next loads its
 
 The snapper adds the viewport offset before rounding. It rounds x and y to 16.8 fixed point and z to a 24-bit unorm,
 to nearest even, and saturates at the ends of each range. The rounding and saturation rules are given exactly in
-*Tessellator back end interface*, section Vertex arithmetic. A new offset takes effect at the next FIRST point after
-it reaches the core, and it is held with that patch's corner set.
+*Tessellator back end interface*, section Vertex arithmetic. A FIRST point takes the offset that the core holds at
+the point's transfer, so an offset that reaches the core at that edge or later applies from the next FIRST point. A
+register beside P0 keeps the offset until the point loads its corners, which can be many cycles later for a point
+that waits for its descriptor, and the offset is then held with that patch's corner set. The next FIRST point is
+transferred only after that load, because a patch has at least three points.
 
 Triangle assembly
 -----------------
@@ -219,8 +222,8 @@ edge setup cycles that its triangle can need (one, or more when it has more new 
 holds the sum of the charges not yet returned. The back end returns a vertex's charge when it takes the vertex out of
 the queue, computed by the same logic from the same topology bits, so the two counts cannot drift apart.
 ``point_ready`` is low unless the sum leaves room for the costliest next point within the limit of 12. Because every
-vertex is charged at least one cycle, the queue of 12 entries never overflows. The limit is derived against the
-latency bound in section Latency and credits.
+vertex is charged at least one cycle, the queue of 12 entries never overflows. Section Latency and credits defines
+the charge and a second count that holds the latency bound.
 
 ``triangle_ready`` cannot be registered without breaking the handshake, because a triangle taken at one edge would be
 seen by the output register only one edge later. It therefore drives the enables of the output register and of the
@@ -294,12 +297,22 @@ section Registers.
 The offset crosses to ``clk``, the BIST start crosses to ``clk`` and the BIST status returns, each as held data
 qualified by a four-phase request and acknowledge handshake. Toggle pairs are not used, because a toggle pair gets
 out of step when one side alone is reset. Each request and acknowledge passes a two-stage synchronizer behind a
-wrapper. While either side's reset is asserted, the handshake returns to idle without an event.
+wrapper. While either side's reset is asserted, the handshake returns to idle without an event. The core ignores both
+requests while its own view of the APB reset, taken from the pin (section Resets), is asserted. The core reset does
+not clear that view, and the APB side has dropped its requests before the pin is released, so the core takes nothing
+that the APB side sent before its reset, even when the core reset ends first.
 
 The APB side sends the current offset, x and y together, after each write of OFFSET_X or OFFSET_Y and whenever the
 core leaves reset. The core takes it when the transfer completes. The BIST start is a level request that carries a
 4-bit tag. It stays high until a done with that tag returns, so a core that leaves reset while the request is high
-starts the test again. The APB side drops the request and clears busy when it sees ``bist_mode`` low.
+starts the test again. The APB side drops the request and clears busy when it sees ``bist_mode`` low. The core
+acknowledges a test only while the request that started it is still high. A test whose request falls before it ends,
+at an APB reset, ends without an acknowledge, and a request that is high by then starts a new test, so a start made
+after an APB reset never takes the status of a test started before it.
+
+Read data and ``apb_slverr`` are registered in each cycle of a transfer before its last. A write takes effect only when
+that registered ``apb_slverr`` is low, so the response and the write follow the same decision even when busy or the
+synchronized ``bist_mode`` changes at the edge between the setup and access phases.
 
 The low byte of ID is the metal revision. Each of its eight bits has a tie-high and a tie-low cell side by side in
 one row beside the APB block, and the bit's load is joined to the tie-low in the base. A metal-only revision moves
@@ -340,8 +353,9 @@ Resets
 flops, so reset is asserted and released synchronously. Registers take the synchronized reset as a synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each port's ready or valid output is reset by the same
 synchronized reset as the logic behind it, so it is low at every edge at which that logic is in reset and no port
-accepts a transfer then. Each domain's synchronized reset is also synchronized into the other domain for the
-crossings. In ``test_mode`` the synchronizer output is replaced by the pin, so that the tester controls reset.
+accepts a transfer then. The core's synchronized reset is also synchronized into the APB domain for the crossings,
+and ``apb_reset_n`` has a second synchronizer of the same kind on ``clk``, which gives the core its view of the APB
+reset. In ``test_mode`` each synchronizer output is replaced by its pin, so that the tester controls reset.
 
 A core reset alone empties the pipeline and the vertex queue, returns all credits, clears the valid bits, the loaded
 bits, the generation and the ``bist_done`` and ``bist_fail`` flops, and stops a BIST test. Points, descriptors and
@@ -396,7 +410,7 @@ Scan
 All flops are replaced by ``SDFH`` scan flops after synthesis and stitched into 16 chains, ordered by placement after
 global placement. The collar flops are included. ``SDFH`` cells have only an inverted output, so each stage of a chain
 inverts, and the chain list records the polarity of each chain. A chain crosses from
-one clock domain to the other only through a lockup latch. The stages of the two reset synchronizers are not
+one clock domain to the other only through a lockup latch. The stages of the three reset synchronizers are not
 scanned, because their outputs are replaced by the pins in ``test_mode``. They are listed in the chain list.
 
 The budget has about 6,300 flops, which gives chains of about 396 flops. The 5% limit then allows about 19 flops of
@@ -675,8 +689,11 @@ Throughput
 
 A factor-16 patch has 256 triangles and takes 258 points, so one point per cycle gives at most 256 / 258 = 0.992
 triangles per cycle. Its 3 x 16 x 17 / 2 = 408 edges give 408 / 256 = 1.59 new edges per triangle, 1.5 in the
-interior. One edge setup unit therefore gives 1 / 1.59 = 0.63 triangles per cycle, and two units give 1.25, more than
-the input can supply.
+interior. Two edge setup units therefore give 1.25 triangles per cycle, more than the input can supply. One unit
+takes 409 issue cycles for the patch, one for each edge and one for the FIRST point, so it could give at most 256 /
+409 = 0.626 triangles per cycle. The workload run measures 0.5957 with one unit. The outstanding count of section
+Latency and credits also holds the charges of the points in the front, so little work waits in the queue, and edge
+setup is idle in about 5% of the cycles.
 
 The figure is measured over a stream of M patches with latency L as 256 M / (258 M + L). At the planned L of 14 it
 exceeds the bar of 0.98 from M = 5 (0.982), and a stream of 64 patches gives 0.991 even at L = 18.
@@ -684,16 +701,54 @@ exceeds the bar of 0.98 from M = 5 (0.982), and a stream of 64 patches gives 0.9
 Latency and credits
 ~~~~~~~~~~~~~~~~~~~
 
-A vertex reaches the queue about 8 cycles after its point's transfer, and a triangle is transferred about 6 cycles
-after its last vertex leaves the queue, 14 cycles in all. The charges outstanding when a point is transferred are at
-most 12 less the point's own charge, and edge setup works them off at one cycle each, 8 of them while the point
-passes the front. The point therefore waits at most 4 cycles in the queue beyond those 8, and its triangle leaves
-within 8 + 4 + 6 = 18 cycles, whatever the topology. The patch's opening edge, which the back end sets up while the
-second point passes, is not credited, so the charge is an upper bound.
+The front never stalls after P0, so a point transferred at edge n that does not wait in P0 reaches T1 in the cycle that
+ends at edge n + 8. If the last issue cycle of its triangle ends at edge e, the triangle is transferred at edge e + 4
+while ``triangle_ready`` is high. The bound of 18 therefore holds when e is at most n + 14, which allows 7 issue cycles
+from the vertex's arrival at T1, its own and those that it waits for. A triangle that does not wait leaves 11 cycles
+after its point plus its own issue cycles, 12 at full rate with two units.
 
-At full rate on a factor-16 stream each point is charged one cycle and the charges outstanding stay near the 9 or 10
-points between the input and the queue, so ``point_ready`` stays high. With one unit a triangle with two new edges
-is charged two cycles, and the same limit bounds the latency.
+Each point is charged, at its transfer, the issue cycles of its triangle. A point without EMIT is charged one cycle. An
+EMIT point is charged its new edges divided by the number of units, rounded up, and at least one cycle. Its new edges
+are the edges that it takes neither from SHARED, nor from a row read, nor as an opening edge. A point with neither FIRST
+nor EMIT sets up the edge from the point before it to itself, which is the patch's opening edge when it is the second
+point. A triangle takes that edge as e0 when its point directly follows such a point, REF0 and REF1 name ages 0 and 1 in
+either order, and e0 is neither shared nor read. The charge is then exactly the cycles that edge setup takes. The
+costliest charge M is 3 with one unit, 2 with two and 1 with three.
+
+P0 keeps two sums of these charges. The outstanding count adds each charge at the transfer and subtracts it when the
+back end takes the vertex out of the queue. The back end computes the charge again from the same topology bits, with
+the opening state of the vertex before, so the two ends cannot drift apart. The backlog adds each charge at the
+transfer and falls by one at every edge at which it is above zero. It is the issue cycles that edge setup would still
+owe if each vertex reached T1 at its point's transfer.
+
+``point_ready`` is high at an edge only if, after the edge before, the outstanding count is at most 12 - M and the
+backlog is at most 8 - M, in addition to the conditions listed in *Tessellator back end interface*, section
+Handshakes. A point transferred at edge n therefore brings the outstanding count to at most 12 and, since the backlog
+loses one at edge n, the backlog to at most 7, both with its own charge.
+
+Take an EMIT point transferred at edge n with ``triangle_ready`` high from edge n on. The skid register of the output
+stage is empty after edge n, so edge setup issues in every later cycle in which T1 holds a vertex. Every content of
+the front and the queue falls into one of two cases.
+
+* Edge setup issues in every cycle from edge n to edge e. All of those cycles belong to the points counted in the
+  outstanding count at edge n, so e is at most n + 12 and the triangle leaves by edge n + 16. This is the case after
+  ``triangle_ready`` has been low and the queue holds the work.
+* Edge setup is idle in some cycle between edge n and edge e. Let vertex j be the first that edge setup takes after
+  the last such cycle. Its point was transferred at an edge t no later than n, since it is this point or one ahead
+  of it. Vertex j reached T1 in the cycle that ends at edge t + 8, and from there edge setup issues without a gap up
+  to edge e, so e is at most t + 7 + C, where C is the sum of the charges from vertex j to this point. Between edges
+  t and n the backlog gained C and lost at most n - t, so it is at least C - (n - t) at edge n. Hence e is at most
+  n + 7 plus the backlog, at most n + 14, and the triangle leaves by edge n + 18. This is the case of a burst after
+  idle, in which the charges ahead belong to points that are still in the front.
+
+A FIRST point that waits in P0 for its descriptor, and the point held behind it in the skid, reach T1 later than 8
+cycles after their transfers. Each is charged one cycle, and the next point is transferred at least two edges after
+the FIRST point leaves P0. When a run of issue cycles begins with one of the two, both have been issued before the
+next point arrives, so vertex j is taken as the first vertex of the run that did not wait.
+
+At full rate on a factor-16 stream with two or three units each triangle is charged one cycle. The backlog stays at
+one and the outstanding count near the 9 or 10 points between the input and the queue, so ``point_ready`` stays high.
+With one unit the outstanding count limits the rate, as section Throughput gives.
 
 IR drop
 ~~~~~~~

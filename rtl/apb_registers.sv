@@ -118,7 +118,9 @@ module apb_registers (
   end
 
   // register writes
-  assign write_commit = apb_sel && apb_enable && apb_ready && apb_write && !error;
+  // A write commits on the error that apb_slverr returns, not on the error of its last cycle, because busy and
+  // bist_mode_seen can change at the edge between the phases.
+  assign write_commit = apb_sel && apb_enable && apb_ready && apb_write && !apb_slverr;
   assign result_accepted = bist_result_valid && bist_busy && bist_result_tag == bist_tag;
 
   always_ff @(posedge clk) begin

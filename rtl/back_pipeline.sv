@@ -55,9 +55,19 @@ module back_pipeline
   );
 
   logic [1:0] head_cycles;
+  logic       head_opening;
+
+  // the vertex before set up the patch's opening edge, as the input saw it
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_opening <= 1'b0;
+    else if (pop)
+      head_opening <= ~head.topology.emit & ~head.topology.first;
+  end
 
   issue_cycles #(.EDGE_UNITS(EDGE_UNITS)) head_cost (
     .topology (head.topology),
+    .opening  (head_opening),
     .cycles   (head_cycles)
   );
 

@@ -29,6 +29,7 @@ module bist_crossing (
   logic       request_synchronized;
   logic       request_seen;
   logic       running;
+  logic       run_requested;
   logic       accept;
   logic       run_complete;
 
@@ -76,9 +77,12 @@ module bist_crossing (
   // the controllers clear their finished flags at the edge that ends run_start
   assign run_complete = running && !run_start && (&controller_finished) && (&macro_done);
 
+  // A run whose request falls before it ends, at an APB reset, ends without an acknowledge. Its status then never
+  // answers a later start, which gets a run of its own.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       running <= 1'b0;
+      run_requested <= 1'b0;
       run_start <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -88,8 +92,13 @@ module bist_crossing (
       end else if (run_complete) begin
         running <= 1'b0;
       end
+      if (accept) begin
+        run_requested <= 1'b1;
+      end else if (!request_seen) begin
+        run_requested <= 1'b0;
+      end
       if (run_complete) begin
-        acknowledge <= request_seen;
+        acknowledge <= request_seen && run_requested;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end

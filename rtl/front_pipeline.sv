@@ -50,6 +50,10 @@ module front_pipeline #(
   logic [1:0]  generation;
   logic        slot_clock;
   logic [5:0]  slot_by_generation [4];
+  logic        first_transfer;
+  logic        offset_clock;
+  logic [23:0] first_offset_x;
+  logic [23:0] first_offset_y;
   logic        load_pending;
   logic        load_set;
   logic        evaluate_valid;
@@ -140,6 +144,23 @@ module front_pipeline #(
     slot_by_generation[head_generation] <= head_slot;
   end
 
+  // offset of a FIRST point, taken at its transfer
+  // The corners load only when the point leaves P0, which can be long after its transfer if it waits for its
+  // descriptor. The next FIRST point is transferred only after that load, because a patch has at least three points.
+  assign first_transfer = point_valid & point_ready & point_data[38];
+
+  clock_gate offset_gate (
+    .clk         (clk),
+    .enable      (first_transfer),
+    .test_enable (scan_enable),
+    .gated_clk   (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    first_offset_x <= offset_x;
+    first_offset_y <= offset_y;
+  end
+
   // corner load in L1, when the table read data arrives
   always_ff @(posedge clk) begin
     if (state_reset)
@@ -193,8 +214,8 @@ module front_pipeline #(
     .load_valid    (load_pending),
     .load_set      (load_set),
     .load_corners  (table_read_data[239:0]),
-    .load_offset_x (offset_x),
-    .load_offset_y (offset_y),
+    .load_offset_x (first_offset_x),
+    .load_offset_y (first_offset_y),
     .in_valid      (evaluate_valid),
     .in_evaluate   (evaluate_miss),
     .in_set        (evaluate_set),

@@ -2,6 +2,7 @@ module issue_cycles #(
   parameter int EDGE_UNITS = 2
 ) (
   input  logic [21:0] topology,
+  input  logic        opening,
   output logic [1:0]  cycles
 );
 
@@ -9,6 +10,8 @@ module issue_cycles #(
   logic       shared_on;
   logic       read_on;
   logic [1:0] read_edge;
+  logic       read_taken;
+  logic       opening_on;
   logic [1:0] taken;
   logic [1:0] new_edges;
 
@@ -18,10 +21,13 @@ module issue_cycles #(
   assign read_on = emit & (topology[12:11] == 2'd2) & (topology[14:13] != 2'd3);
   assign read_edge = topology[14:13];
 
+  // e0 from the opening edge, which the point before set up
+  assign opening_on = emit & opening & ~shared_on & ~(read_on & (read_edge == 2'd0))
+                    & ((topology[8:3] == {3'd0, 3'd1}) | (topology[8:3] == {3'd1, 3'd0}));
+
   // edges that need a unit
-  // The opening edge of a patch is not credited here, so the count is an upper bound of what the
-  // back end takes, and both ends of the credit loop compute it from the same bits.
-  assign taken = 2'(shared_on) + 2'(read_on & ((read_edge != 2'd0) | ~shared_on));
+  assign read_taken = read_on & ((read_edge != 2'd0) | ~shared_on);
+  assign taken = 2'(shared_on) + 2'(read_taken) + 2'(opening_on);
   assign new_edges = emit ? 2'd3 - taken : 2'd0;
 
   always_comb begin

@@ -25,6 +25,11 @@ module point_input #(
   localparam int MOST_CYCLES = (3 + EDGE_UNITS - 1) / EDGE_UNITS;
   localparam logic [4:0] CREDIT_LIMIT = 5'(VERTEX_QUEUE_DEPTH - MOST_CYCLES);
 
+  // A triangle whose issue ends within 7 cycles of its vertex reaching T1 meets the latency bound, and the
+  // backlog loses one cycle between the ready flop and the transfer that it admits.
+  localparam int ISSUE_WINDOW = 7;
+  localparam int BACKLOG_LIMIT = ISSUE_WINDOW + 1 - MOST_CYCLES;
+
   logic        transfer;
   logic        head_load;
   logic        skid_load;
@@ -35,8 +40,11 @@ module point_input #(
   logic        skid_valid;
   logic        skid_valid_next;
   logic [1:0]  point_cycles;
+  logic        opening_ready;
   logic [4:0]  outstanding;
   logic [4:0]  outstanding_next;
+  logic [2:0]  backlog;
+  logic [2:0]  backlog_next;
   logic [15:0] u;
   logic [15:0] v;
   logic [8:0]  hash;
@@ -86,11 +94,20 @@ module point_input #(
     end
   end
 
+  // a point without FIRST or EMIT sets up its patch's opening edge
+  always_ff @(posedge clk) begin
+    if (state_reset)
+      opening_ready <= 1'b0;
+    else if (transfer)
+      opening_ready <= ~point_data[40] & ~point_data[38];
+  end
+
   // issue cycles accepted and not yet released
   // Each point is charged the back end's issue cycles for its triangle, so that the work queued
   // ahead of a point, and with it the latency, stays bounded whatever the topology.
   issue_cycles #(.EDGE_UNITS(EDGE_UNITS)) point_cost (
     .topology (point_data[59:38]),
+    .opening  (opening_ready),
     .cycles   (point_cycles)
   );
 
@@ -109,12 +126,31 @@ module point_input #(
       outstanding <= outstanding_next;
   end
 
+  // backlog: issue cycles still owed if edge setup took each vertex at its point's transfer
+  // After idle the charges outstanding can all belong to points still in the front, and none of them is
+  // worked off while a new point passes the front. The backlog bounds the wait in that case.
+  always_comb begin
+    backlog_next = backlog;
+    if (backlog != '0)
+      backlog_next = backlog_next - 3'd1;
+    if (transfer)
+      backlog_next = backlog_next + 3'(point_cycles);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_reset)
+      backlog <= '0;
+    else
+      backlog <= backlog_next;
+  end
+
   // ready for the next edge
   always_ff @(posedge clk) begin
     if (reset)
       point_ready <= 1'b0;
     else
-      point_ready <= ~bist_mode & offset_valid & ~skid_valid_next & (outstanding_next <= CREDIT_LIMIT);
+      point_ready <= ~bist_mode & offset_valid & ~skid_valid_next & (outstanding_next <= CREDIT_LIMIT)
+                     & (int'(backlog_next) <= BACKLOG_LIMIT);
   end
 
   // bank and set hash of the key

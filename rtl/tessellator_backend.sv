@@ -121,11 +121,13 @@ module tessellator_backend #(
     .q(core_reset_seen)
   );
 
-  sync_cell apb_reset_to_core (
+  // The core takes the APB reset from the pin, with no core reset, so that it ignores the APB side's requests
+  // from the fall of apb_reset_n until the APB side has been reset, even when the core reset ends first.
+  reset_sync apb_reset_to_core (
     .clk(clk),
-    .reset(core_reset),
-    .d(apb_reset),
-    .q(apb_reset_seen)
+    .reset_n(apb_reset_n),
+    .test_mode(test_mode),
+    .reset(apb_reset_seen)
   );
 
   sync_cell bist_mode_to_apb (

@@ -65,13 +65,13 @@ reason = "the core reset pin, asynchronous, synchronized by two plain flops"
 [[crossing]]
 scheme = "reset"
 from = ["apb_reset_n"]
-to = ["apb_reset_sync.first_stage"]
-reason = "the APB reset pin, asynchronous, synchronized by two plain flops"
+to = ["apb_reset_sync.first_stage", "apb_reset_to_core.first_stage"]
+reason = "the APB reset pin, asynchronous, synchronized by two plain flops in each domain, so that the core sees an APB reset while the pin is low"
 
 [[crossing]]
 scheme = "reset"
-from = ["apb_reset_sync.second_stage", "core_reset_sync.second_stage"]
-reason = "each domain's synchronized reset is synchronized again into the other domain for the handshakes"
+from = ["core_reset_sync.second_stage"]
+reason = "the core's synchronized reset is synchronized again into the APB domain for the handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
