@@ -125,7 +125,7 @@ ci:
 	cat $(CI)/*.verdict
 	@passed=$$(cat $(CI)/*.verdict | grep -c ' passed$$' || true); \
 	  failed=$$(cat $(CI)/*.verdict | grep -c ' failed$$' || true); \
-	  test $$(cat $(CI)/*.verdict | wc -l) -eq 4 || failed=$$((failed + 1)); \
+	  test $$(cat $(CI)/*.verdict | wc -l) -eq 5 || failed=$$((failed + 1)); \
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
@@ -133,6 +133,9 @@ ci-function:
 	if signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(CI)/function; \
 	  then echo "signoff function passed" > $(CI)/function.verdict; \
 	  else echo "signoff function failed" > $(CI)/function.verdict; fi
+	if $(MAKE) bench-edge-units BENCH_UNITS_WORK=$(CI); \
+	  then echo "bench with 1 and 3 edge setup units passed" > $(CI)/edge_units.verdict; \
+	  else echo "bench with 1 and 3 edge setup units failed" > $(CI)/edge_units.verdict; fi
 
 ci-layout:
 	if $(MAKE) flow-ci BUILD=$(CI)/flow NUM_CORES=8; \
@@ -151,4 +154,5 @@ ci-layout:
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/picture.mk
+include flow/bench.mk
 include flow/eco.mk

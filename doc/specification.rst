@@ -785,11 +785,14 @@ handshake, latency and reset rules at the ports. Each run ends with ``BENCH PASS
      - core reset alone in mid-traffic, after odd and even numbers of offset writes and after a BIST test, and an
        access in the first cycle after it ends
    * - reset_apb
-     - APB reset alone in mid-traffic, and an access in the first cycle after it ends
+     - APB reset alone in mid-traffic, and an access in the first cycle after it ends; both resets at power-up with
+       the core released first, and both resets pulled 0.5 to 6 ns after an offset write, each followed by a patch
+       that must be drawn at offset zero
    * - reset_phase
      - core reset asserted at each phase of a transfer
    * - bist
-     - a full test in bist mode, two tests back to back with polling, reporting ``FIGURE bist_cycles``
+     - a full test in bist mode, two tests back to back with polling, reporting ``FIGURE bist_cycles``, and APB resets
+       during a test followed by a new start, which must not read done before a test of its own
    * - reuse
      - back-to-back factor-1 and factor-16 patches on the same domain grid with different corners, and colliding keys
        at the write and retirement distances
@@ -797,4 +800,15 @@ handshake, latency and reset rules at the ports. Each run ends with ``BENCH PASS
      - descriptor and FIRST point together, point before descriptor, consecutive patches in one slot, a first patch
        in slot 0 after reset, and descriptors interleaved with points at full rate
    * - apb
-     - every register, unmapped and read-only addresses, and a BIST start in func mode
+     - every register, unmapped and read-only addresses, a BIST start in func mode, and offsets written while a FIRST
+       point waits for its descriptor, which must take the offset held at its transfer
+   * - edges
+     - triangles with three new edges, and bursts of such triangles after 40 idle cycles, under the latency bound
+   * - bist_fail
+     - a stuck macro bit that the test must report, and starts swept over the ``apb_clk`` edges around the end of a
+       test and of an APB reset, each either refused with ``apb_slverr`` and without effect or accepted
+
+Every read of BIST_CTRL is checked against the last accepted start, and ``point_ready`` is checked low from the core
+reset until the APB reset has ended whenever both are asserted. The bench overrides no parameter, so ``make
+bench-edge-units`` builds it again from copies of the RTL whose top defaults to one and to three edge setup units, and
+runs every run. With one unit the workload's bar is the recorded 0.5944 instead of 0.98.

@@ -9,7 +9,7 @@ SPARE_PLACED ?= $(BUILD)/2_6_spares.odb
 
 # every check runs, and the target fails if any of them failed
 own-checks:
-	$(MAKE) -k check-four-state check-slvt check-collar check-scan-shift check-bist-netlist check-spares
+	$(MAKE) -k check-four-state check-slvt check-collar check-scan-shift check-bist-netlist check-spares bench-edge-units
 
 check-bist-netlist:
 	mkdir -p $(CHECK_WORK)

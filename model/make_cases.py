@@ -21,6 +21,9 @@ IMMEDIATE = 0xFFFFFFFF
 PIXEL = 1 << 12
 SUBPIXEL = 1 << 8
 
+# segments that a directed sequence of the run sends, after the others
+DIRECTED = 0x80
+
 
 def pixels(value):
     return int(round(value * PIXEL))
@@ -364,6 +367,16 @@ def apb_case():
     case.patch(random_corners(rng, size=30000), 5, model.custom_points(outside, 5))
     case.segment(offset_of(-100.5, 3.0))
     case.grid(rng, 4, 6)
+
+    # the first patch after power-up
+    case.segment((0, 0), phase=DIRECTED)
+    case.grid(rng, 3, 10)
+
+    # each patch's FIRST point waits for its descriptor while the next offset is written
+    for offset in ((0x000100, 0x000300), (0x004000, 0x000300), (0x00A000, 0x000700), (0x00A000, 0x001100),
+                   (-0x000400, 0x001100), (-0x000400, -0x002000)):
+        case.segment(offset, phase=DIRECTED)
+        case.grid(rng, 2, 9)
     return case
 
 
@@ -413,6 +426,13 @@ def reset_apb_case():
     case.grid(rng, 6, 4)
     case.segment(offset_of(-300.0, 600.5))
     case.grid(rng, 5, 5)
+
+    # pairs around both resets: a patch at a written offset, then one at offset zero
+    for step in range(8):
+        case.segment((0x012345 + 0x2000 * step, 0x054321 - 0x3000 * step), phase=DIRECTED)
+        case.grid(rng, 2, 6 + step)
+        case.segment((0, 0), phase=DIRECTED)
+        case.grid(rng, 2, 20 + step)
     return case
 
 
@@ -496,6 +516,33 @@ def row_hammer_points(rng, slot):
     return words
 
 
+# Two opening points, then EMIT points whose triangles have the given numbers of new edges: 3 computes all, 2
+# takes e0 from the previous triangle, 1 also reads e1 or e2 from the row buffer entry that the first writes.
+# With reach set, the first triangle takes a vertex of the previous patch instead of the opening edge.
+def burst_points(rng, slot, new_edges, keys=None, reach=False):
+    if keys is None:
+        keys = [random_key(rng) for _ in range(len(new_edges) + 2)]
+    words = []
+    for position, (u, v) in enumerate(keys):
+        fields = dict(u=u, v=v, slot=slot, first=int(position == 0), last=int(position == len(keys) - 1), emit=0,
+                      ref0=0, ref1=0, shared=model.NO_EDGE, row_op=model.ROW_NONE, row_edge=model.NO_EDGE,
+                      column=0, half=0, reserved=0)
+        if position >= 2:
+            count = new_edges[position - 2]
+            fields.update(emit=1, ref1=1)
+            if count < 3:
+                assert position > 2
+                fields.update(shared=rng.randrange(3))
+            if count == 1:
+                fields.update(row_op=model.ROW_READ, row_edge=rng.choice((1, 2)), column=5)
+            if position == 2 and 1 in new_edges:
+                fields.update(row_op=model.ROW_WRITE, row_edge=1, column=5)
+            if position == 2 and reach:
+                fields.update(ref1=2)
+        words.append(model.pack_point(model.PointFields(**fields)))
+    return words
+
+
 def edges_case():
     rng = random.Random(15)
     case = Case("edges")
@@ -506,6 +553,31 @@ def edges_case():
     case.patch(random_corners(rng, size=300), 3, unshared_points(rng, 20, 3), consistent=False)
     case.grid(rng, 16, 4)
     case.patch(random_corners(rng, size=300), 5, row_hammer_points(rng, 5), consistent=False)
+
+    # bursts after idle
+    case.segment(offset_of(-0.125, 7.875), phase=DIRECTED)
+    keys = [(0x1000, 0), (0, 0x1000)] + [(0x2000 + 0x100 * i, 0x300 * i) for i in range(4)]
+    case.patch(random_corners(rng, size=300), 5, burst_points(rng, 5, [3] * 4, keys), consistent=False)
+    keys = [(0x1000, 0), (0, 0x1000)] + [(0x2000 + 0x100 * i, 0x300 * i) for i in range(6)]
+    case.patch(random_corners(rng, size=300), 6, burst_points(rng, 6, [3] * 4 + [2] * 2, keys), consistent=False)
+    bursts = [[3] * count for count in (1, 2, 3, 5, 6, 8, 12)]
+    bursts += [[3] * 4 + [2] * count for count in (1, 3, 4)]
+    bursts += [[3] * 3 + [2] * 3, [3] * 5 + [2] * 2, [3] * 6 + [2] * 2, [3] + [2] * 8, [3, 2] * 4, [3] + [2, 3] * 4,
+               [3] * 4 + [1] * 4, [3, 1] * 4, [3] * 3 + [2, 1] * 3]
+    slot = 7
+    for new_edges in bursts:
+        case.patch(random_corners(rng, size=300), slot, burst_points(rng, slot, new_edges), consistent=False)
+        slot += 1
+    for new_edges in ([3] * 4, [3] * 4 + [2] * 2, [3] * 6, [3] * 8):
+        case.patch(random_corners(rng, size=300), slot, burst_points(rng, slot, new_edges, reach=True),
+                   consistent=False)
+        slot += 1
+
+    # the FIRST point waits for its descriptor, which comes as the burst is released
+    for new_edges in ([3] * 4, [3] * 4 + [2] * 2):
+        case.patch(random_corners(rng, size=300), slot, burst_points(rng, slot, new_edges), trigger=1, delay=40,
+                   consistent=False)
+        slot += 1
     return case
 
 

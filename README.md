@@ -184,7 +184,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: the bench, coverage and mutants, the bench with one and three edge setup units, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth` | synthesis (ORFS, synthesis only) |
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
@@ -195,7 +195,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make picture` | the floorplan picture by unit, `doc/floorplan.png`, from the final database |
 | `make pictures` | the routed picture (macros, power straps, routing density) and the global-route congestion map, into the build folder |
 | `make clock-trace` | clock arrivals by branch and every hold cell's worst path, in each mode and corner, on the sign-off run's database and parasitics (`runs/clock_trace.rst`) |
-| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share, collar logic levels and the spare report (`make check-spares`) |
+| `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share, collar logic levels, the spare report (`make check-spares`) and the bench with one and three edge setup units (`make bench-edge-units`) |
 | `make hold-reroute` | hold slack at FF before and after the routed repair's reroute (`runs/hold_reroute.rst`) |
 | `make eco-trial` | the metal-only ECO stage with `eco/trial_inverter_pair.tcl` on the base's final database, into `build/eco/trial/` (outside `make signoff`); `signoff run signoff/tessellator_backend_eco_trial.toml` judges it, with the `[frozen]` table |
 | `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 2 hours from an empty build on 15 cores; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
