@@ -227,6 +227,73 @@ proc add_port_stage { pin level source } {
   return $stage
 }
 
+# stage drive
+# a stage stands beside its level's driver and drives the whole wire to its one register, so a
+# long wire can leave the register's clock slew over the limit of 60 ps that sign-off sets at
+# typical (67.4 ps on triangle_valid, release 1.2 candidate). The stage takes the next stronger
+# cell of its kind until the slew at the slow corner, the longest, is within that limit.
+proc stage_slew { stage } {
+  set worst 0.0
+  foreach output [$stage getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+  }
+  return $worst
+}
+
+proc stronger_master { master } {
+  set families {
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  }
+  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind variant] } {
+    return NULL
+  }
+  foreach family $families {
+    set index [lsearch -exact $family $kind]
+    if { $index >= 0 && $index + 1 < [llength $family] } {
+      return [[ord::get_db] findMaster [lindex $family [expr { $index + 1 }]]$variant]
+    }
+  }
+  return NULL
+}
+
+proc size_port_stages { round stages } {
+  set limit 60.0
+  set swaps 0
+  if { [llength $stages] == 0 } {
+    return 0
+  }
+  refresh_parasitics
+  foreach stage $stages {
+    set slew [stage_slew $stage]
+    while { $slew > $limit } {
+      set stronger [stronger_master [$stage getMaster]]
+      if { $stronger eq "NULL" } {
+        puts [format "%s: stage %s (%s) leaves %.1f ps of clock slew, and no stronger cell of its kind is left" \
+          $round [$stage getName] [[$stage getMaster] getName] $slew]
+        break
+      }
+      set weaker [[$stage getMaster] getName]
+      $stage swapMaster $stronger
+      incr swaps
+      refresh_parasitics
+      set next [stage_slew $stage]
+      puts [format "%s: stage %s from %s to %s, clock slew %.1f to %.1f ps" \
+        $round [$stage getName] $weaker [$stronger getName] $slew $next]
+      set slew $next
+    }
+  }
+  return $swaps
+}
+
 # one round: each port register further than half the limit, 47.15 ps, from its clock's mean
 # gets the candidate stage whose arrival comes nearest the mean, if that gains 5 ps
 proc balance_port_registers { round legalize } {
@@ -243,6 +310,7 @@ proc balance_port_registers { round legalize } {
   set worst 0.0
   set over 0
   set added 0
+  set stages {}
   foreach pin $port_pins {
     set root [[clock_root [$pin getNet]] getName]
     if { ![dict exists $means $root] } {
@@ -276,6 +344,7 @@ proc balance_port_registers { round legalize } {
     }
     lassign $best arrival level source
     set stage [add_port_stage $pin $level $source]
+    lappend stages $stage
     incr added
     puts [format "%s: port register %s at %+.1f ps from the mean, on %s (%s) from %s, about %+.1f ps" \
       $round $name $deviation [$stage getName] [[$stage getMaster] getName] [$level getName] \
@@ -284,6 +353,9 @@ proc balance_port_registers { round legalize } {
   puts [format "%s: %d port registers, the worst %.1f ps from its clock's mean, %d over %.1f ps, %d given a stage" \
     $round [llength $port_pins] $worst $over $limit $added]
   if { $added > 0 && $legalize } {
+    detailed_placement
+  }
+  if { [size_port_stages $round $stages] > 0 && $legalize } {
     detailed_placement
   }
   return $added
