@@ -484,6 +484,8 @@ proc balance_gate_branches { root_net rounds tolerance } {
       }
       set feeding [$present getName]
       if { [dict exists $touched $feeding] } {
+        puts [format "gate round %d: %s at %+.1f ps from %.1f ps, waits, since a gate on %s has moved" \
+          $round $name $error $target $feeding]
         continue
       }
       if { [$present getFirstOutput] eq "NULL" } {
@@ -564,7 +566,10 @@ proc balance_gate_branches { root_net rounds tolerance } {
   }
 }
 
-balance_gate_branches [[$block findBTerm clk] getNet] 8 10.0
+# gates moved onto one level wait for each other, one a round, so the rounds run until none moves.
+# With 8, a gated branch of 246 port registers was left 33 ps late, and the port balance then gave
+# each of its registers a stage of its own.
+balance_gate_branches [[$block findBTerm clk] getNet] 20 10.0
 
 # the macros below a shortened chain moved with its registers, those elsewhere did not, and
 # each macro's launching registers may lie on either side, so the balance is measured twice more

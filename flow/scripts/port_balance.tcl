@@ -311,13 +311,24 @@ proc balance_port_registers { round legalize } {
   set over 0
   set added 0
   set stages {}
+
+  # every register is measured before any stage is added, since each stage loads its level
+  set deviations {}
   foreach pin $port_pins {
     set root [[clock_root [$pin getNet]] getName]
     if { ![dict exists $means $root] } {
       error "port register [[$pin getInst] getName] is on no clock root"
     }
+    lappend deviations [expr { [clock_arrival $pin] - [dict get $means $root] }]
+  }
+
+  # a whole branch off the mean belongs to the clock tree stage's gate balance. A stage for
+  # each of its registers would load one level with dozens of stubs, so a round gives at most
+  # 16 stages from one level net, and the rest are reported.
+  set from_level {}
+  foreach pin $port_pins deviation $deviations {
+    set root [[clock_root [$pin getNet]] getName]
     set mean [dict get $means $root]
-    set deviation [expr { [clock_arrival $pin] - $mean }]
     set worst [expr { max($worst, abs($deviation)) }]
     if { abs($deviation) <= $limit } {
       continue
@@ -343,6 +354,12 @@ proc balance_port_registers { round legalize } {
       continue
     }
     lassign $best arrival level source
+    dict incr from_level [$level getName]
+    if { [dict get $from_level [$level getName]] > 16 } {
+      puts [format "%s: port register %s at %+.1f ps from the mean, left, since 16 stages hang on %s already" \
+        $round $name $deviation [$level getName]]
+      continue
+    }
     set stage [add_port_stage $pin $level $source]
     lappend stages $stage
     incr added
