@@ -450,6 +450,8 @@ proc balance_gate_branches { root_net rounds tolerance } {
   # the early branches hold most of the registers and the insertion delay should not grow.
   estimate_parasitics -placement
   set target [expr { [mean_arrival [registers_below $root_net]] - 10.0 }]
+  set moved_from {}
+  set settled {}
   # a gate that leaves or joins a net changes the arrival of every gate below that net, and
   # gates moved all at once from one measurement swung from early to late between rounds. In
   # each round, therefore, only the furthest gate on each feeding net moves.
@@ -469,7 +471,16 @@ proc balance_gate_branches { root_net rounds tolerance } {
       lassign $entry name error
       set gate [dict get $gates $name]
       set worst [expr { max($worst, abs($error)) }]
-      if { abs($error) <= $tolerance } {
+      if { abs($error) <= $tolerance || [dict exists $settled $name] } {
+        continue
+      }
+      # the predicted stage delay misses where a stage drives a long wire, and a gate then swung
+      # between +45 and -45 ps from one round to the next. A gate whose last move gained less
+      # than 5 ps stays where it is.
+      if { [dict exists $moved_from $name] && abs($error) > [dict get $moved_from $name] - 5.0 } {
+        dict set settled $name 1
+        puts [format "gate round %d: %s at %+.1f ps from %.1f ps, stays, since its last move from %.1f ps gained too little" \
+          $round $name $error $target [dict get $moved_from $name]]
         continue
       }
       # the gate's present level: the first net above it that no delay stage of this step drives
@@ -552,6 +563,7 @@ proc balance_gate_branches { root_net rounds tolerance } {
       $clock_pin connect $feed
       dict set touched $feeding 1
       dict set touched [$level getName] 1
+      dict set moved_from $name [expr { abs($error) }]
       remove_unloaded_buffers $old_chain
       incr moved
       puts [format "gate round %d: %s at %+.1f ps from %.1f ps, %d stages from %s" $round $name \
