@@ -475,13 +475,16 @@ proc balance_gate_branches { root_net rounds tolerance } {
         continue
       }
       # the predicted stage delay misses where a stage drives a long wire, and a gate then swung
-      # between +45 and -45 ps from one round to the next. A gate whose last move gained less
-      # than 5 ps stays where it is.
-      if { [dict exists $moved_from $name] && abs($error) > [dict get $moved_from $name] - 5.0 } {
-        dict set settled $name 1
-        puts [format "gate round %d: %s at %+.1f ps from %.1f ps, stays, since its last move from %.1f ps gained too little" \
-          $round $name $error $target [dict get $moved_from $name]]
-        continue
+      # between +45 and -45 ps from one round to the next. A gate that its last move took across
+      # the target, with less than 5 ps gained, stays where it is.
+      if { [dict exists $moved_from $name] } {
+        set before [dict get $moved_from $name]
+        if { $error * $before < 0 && abs($error) > abs($before) - 5.0 } {
+          dict set settled $name 1
+          puts [format "gate round %d: %s at %+.1f ps from %.1f ps, stays, since its last move from %+.1f ps crossed the target" \
+            $round $name $error $target $before]
+          continue
+        }
       }
       # the gate's present level: the first net above it that no delay stage of this step drives
       set clock_pin [clock_input $gate]
@@ -563,7 +566,7 @@ proc balance_gate_branches { root_net rounds tolerance } {
       $clock_pin connect $feed
       dict set touched $feeding 1
       dict set touched [$level getName] 1
-      dict set moved_from $name [expr { abs($error) }]
+      dict set moved_from $name $error
       remove_unloaded_buffers $old_chain
       incr moved
       puts [format "gate round %d: %s at %+.1f ps from %.1f ps, %d stages from %s" $round $name \
