@@ -42,3 +42,7 @@ run on a copy of the RTL whose top had its default changed (commit 3411a00, runs
 ``crack`` and ``reuse``). Every triangle was right in both. With three units the longest latency was 12 cycles and
 the workload gave 0.9891. With one unit the longest latency was 17 cycles and the workload gave 0.5944, below the bar
 of 0.98, as the specification expects of a single unit.
+
+The bound above assumed that the charges ahead of a point are worked off while it passes the front. After idle they
+belong to points still in the front, and with one unit a burst took 19 and 20 cycles. Commit 4831628 adds the backlog
+count (*Function faults mended in release 1.2*).

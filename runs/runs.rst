@@ -3,9 +3,9 @@ Runs
 
 Each row is a run that decided something. Times are in ps. A dash is a figure that the stage does not give.
 
-The RTL is frozen at commit 54345cc; on it the bench, coverage, mutants and both gate-level simulations pass. Later
-RTL changes need a reason from a report, a review or a failing test, and the die outline (253.80 x 126.90 um) is
-frozen with it.
+The RTL was frozen at commit 54345cc, and the die outline (253.80 x 126.90 um) with it. Later RTL changes need a
+reason from a report, a review or a failing test: the metal revision (7632c6f) and the five function mends of
+4831628 (*Function faults mended in release 1.2*).
 
 .. list-table::
    :header-rows: 1

@@ -16,44 +16,52 @@ from the point input through the lookup, the evaluator and snapper, and assembly
 stage. Spare groups are drawn in cyan and the metal revision pairs in yellow. It is drawn by `make picture`. The routed layout with its routing density is `runs/routed.png`, and the
 global-route congestion map is `runs/congestion.png`.
 
-## Release 1.2 (candidate, not signed off)
+## Release 1.2 (not signed off)
 
 Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
-alone after the base layers are built, and software can tell a metal revision from the base. The function is
-unchanged, and ID still reads 0x7E550100. Its candidate is the clean build of commit e8a3d51, from an empty build
-folder by one `make signoff SIGNOFF_FLAGS=--record` (2 hours 1 minute). It is **not signed off**: the sign-off
-command failed `clocks` (clock slew 67.4 ps at TT against 60 ps on one port register's clock pin) and `faults` (the
-planted SLVT fault's script stopped on the dont_touch revision cells, fixed in addfd95 and passing 8 of 8 on that
-database by `--only faults`). Both stand in signoff/pending, with the hold-cell miss below. Every other check passed,
-with the own checks and the views' read-back (*Release 1.2 candidate*, `runs/release_1_2.rst`).
+alone after the base layers are built, and software can tell a metal revision from the base. It also mends five
+function faults at the resets, the offset, the BIST register and the latency credit, derates the macros' setup checks
+at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. Its build is a clean clone of
+commit 296adcf, from an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`. That build had not ended
+at this commit, so release 1.2 is **not signed off**, and signoff/pending lists what stays open.
 
-What changed and why:
+Function, in commit 4831628, with a bench check for each fault that fails before it (*Function faults mended in
+release 1.2*, `runs/function_faults.rst`):
 
-* the low byte of ID is the metal revision, 0 in the base. Each bit has a tie-high and a tie-low cell side by side
-  beside the APB block (`rtl/metal_revision.sv`), and a metal change moves the bit's load to the tie-high;
-* a spare stage (2_6_spares) places 78 spare groups FIRM and dont_touch before global placement: inverters, NAND2,
-  NOR2, AO21, OA21, XNOR2, an AO22 used as a mux, a BUFx4f, two scan flops and the group's own ties, all inputs on the
-  group's tie-low. The plan, with the choice to keep the spare flops off the tree and the chains, is in the
-  specification, section Spare cells. Every site is within 18.9 um of a spare of every kind, and the spares take
-  1.48% of the standard-cell area (*Spare cells of release 1.2*, `runs/spares.rst`). `make check-spares` measures this
-  and holds every spare unchanged from placement to the final database;
+* when both resets are asserted, the core takes the APB reset from the pin through a synchronizer of its own, so it
+  never keeps an offset sent before the APB reset;
+* a FIRST point takes the offset held at its transfer, also when it waits for its descriptor;
+* a second credit count, the backlog, holds the latency bound of 18 cycles for bursts after idle with one edge setup
+  unit. The throughput stays at 0.9891 with two and three units and is 0.5957 with one. `make bench-edge-units` runs
+  the whole bench with one and with three units;
+* a BIST start after an APB reset gets a test of its own, and a start refused with `apb_slverr` has no effect.
+
+Layout and sign-off settings:
+
+* each mode derates the macros' setup checks by the same late ratio as their delays (50 ps of setup becomes 76.1 ps
+  at SS);
+* the structure allowances name `point_data[60]` to `[63]`, `patch_data[246]` to `[255]` and `triangle_data[470]` to
+  `[511]`, so no functional bit is waived;
+* the port balance sizes each new stage until its register's clock slew is within 60 ps at SS, measures every port
+  register before adding stages, and hangs at most 16 stages on one level in a round;
+* the clock tree's gate balance runs until no gate moves, up to 20 rounds, and a gate that a move takes across its
+  target stays. With eight rounds the patch input's descriptor branch was left 33 ps late;
+* the low byte of ID is the metal revision, 0 in the base, from tie-high and tie-low pairs beside the APB block
+  (`rtl/metal_revision.sv`);
+* a spare stage (2_6_spares) places 78 spare groups FIRM and dont_touch before global placement (*Spare cells of
+  release 1.2*, `runs/spares.rst`). `make check-spares` measures them and holds every spare unchanged;
 * the metal-only ECO stage, `make eco-NAME` (`flow/eco.mk`, `flow/scripts/metal_eco.tcl`), edits only connections
-  and spare cells of the base's final database, routes only the changed nets and writes the stream and views. Its
-  trial, a spare inverter pair ahead of `offset_y[4]`, ran on the 1.2 candidate: 4 nets rerouted, V1 to M5 changed,
-  no slack moved but the register's own, and the sign-off run of `signoff/tessellator_backend_eco_trial.toml` gave
-  SIGNOFF FAIL with `frozen`, `equiv`, `routing`, `drc` and `slack` passing; its failures are the base's clock slew and two faults and a record row that the ECO configuration does not yet name (*Metal-only ECO trial*, `runs/eco_trial.rst`). The same record maps the 1.3 offset fix onto a
-  spare NOR2 9.1 um from its register. The integration notes, section Spare cells and metal revisions, say how to
-  use the spares and the stage;
-* the routed repair now repairs the patch table's inputs to 25 ps of hold, since its reroute took up to 24.4 ps from
-  them (*Hold slack moved by the routed repair's reroute*), and the clock trace reports the clock cells by threshold
-  variant at SS, TT and FF.
+  and spare cells of the base's final database. Its trial, a spare inverter pair ahead of `offset_y[4]`
+  (`eco/trial_inverter_pair.tcl`), ran on the base of commit e8a3d51, where frozen, equiv, routing, drc, lvs and
+  slack passed (*Metal-only ECO trial*, `runs/eco_trial.rst`). The ECO configuration now plants its database faults in
+  the ECO's own database.
 
-Against 1.1: setup at SS +10.7 ps, hold at FF +0.5 ps in every mode, `clk` skew 43.7/32.7/29.7 ps at SS/TT/FF
-(target 60 at SS), mean insertion 302.4 ps (limit 312.7), port skew 15.4 ps, IR drop 1.94%, overflow 0 at global
-route, standard-cell area without spares 10,595.0 um2 (+0.16%), wire length 489,123 um (-0.8%), power at TT 189.366 mW
-(+0.015%, an estimate). Missed: hold cells 2,061 against 1,877 (+9.8%, target within 2%) and against the 1,500 target,
-and the clock slew at TT on one pin. Open: both sign-off failures need a new clean build, and `signoff run --release`
-has not been run on 1.2. Releases 1.0 and 1.1 stay buildable from their commits.
+The candidate build of e8a3d51, before the function mends, gave setup +10.7 ps at SS and hold +0.5 ps at FF, and
+failed `clocks` on one port stage's clock slew (67.4 ps at TT) and `faults` on a fault script (*Release 1.2
+candidate*, `runs/release_1_2.rst`). A development build of commit 49c1083, that candidate with the macro check
+derate, closed at +11.3 ps of setup at SS and +4.9 ps of hold at FF in the flow's own timing, not in a sign-off run. Open: the sign-off run of the new build, the release run,
+the ECO trial on the new base, and hold cells (2,061 against 1,877 in the candidate, target within 2%, and against
+1,500). A CI dry run of commit 296adcf with an empty HOME passed 5 of 5 in 23 minutes.
 
 ## Release 1.1
 
@@ -174,8 +182,9 @@ The power figure adds to each macro's own Liberty power the specification's figu
 5 mW for the patch table), so the macros count 164.7 mW, of which 45 mW are the specification's figures. The IR drop
 is the static drop of that power with ideal supplies on the M9 pin shapes.
 
-The RTL is frozen at commit 54345cc. Later RTL changes need a reason from a report, a review or a failing test. The
-outline is frozen with it: a die of 253.80 x 126.90 um around a core of 454 rows.
+The RTL was frozen at commit 54345cc, and the outline with it: a die of 253.80 x 126.90 um around a core of 454 rows.
+Later RTL changes have a reason from a report, a review or a failing test: the metal revision (7632c6f) and the
+function mends of 4831628.
 
 ## Use
 
