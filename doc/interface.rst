@@ -387,7 +387,7 @@ the descriptor's transfer if that is later. The planned latency is about 14 cycl
 Throughput is measured on a stream of factor-16 patches (258 points for 256 triangles) whose descriptors are loaded
 ahead of their points, with a point offered in each cycle and ``triangle_ready`` high. It is the number of triangles
 out divided by the cycles from the first accepted point to the last triangle out. It is at least 0.98 with
-``EDGE_UNITS`` 2 and 3. With one unit it is 0.5957, as measured by the bench's workload run.
+``EDGE_UNITS`` 2 and 3. With one unit it is 0.5957, as measured by the bench's workload run at commit 4831628.
 
 Registers
 ---------

@@ -691,7 +691,7 @@ A factor-16 patch has 256 triangles and takes 258 points, so one point per cycle
 triangles per cycle. Its 3 x 16 x 17 / 2 = 408 edges give 408 / 256 = 1.59 new edges per triangle, 1.5 in the
 interior. Two edge setup units therefore give 1.25 triangles per cycle, more than the input can supply. One unit
 takes 409 issue cycles for the patch, one for each edge and one for the FIRST point, so it could give at most 256 /
-409 = 0.626 triangles per cycle. The workload run measures 0.5957 with one unit. The outstanding count of section
+409 = 0.626 triangles per cycle. The workload run measures 0.5957 with one unit (commit 4831628, *Function faults mended in release 1.2*). The outstanding count of section
 Latency and credits also holds the charges of the points in the front, so little work waits in the queue, and edge
 setup is idle in about 5% of the cycles.
 

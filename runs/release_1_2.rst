@@ -123,3 +123,42 @@ table's 25 ps repair took 100 cells. No attempt to recover them has been made in
 
 A CI dry run, ``bash .ci/run`` on a clean clone of d260b8e with an empty HOME, passed: 4 passed, 0 failed, in 12
 minutes. Its flow through detailed placement runs the spare stage.
+
+Builds after the function mends
+-------------------------------
+
+A development build of commit 49c1083, the candidate's stage inputs with the macros' setup checks derated, reached
+the routed timing repair with +11.3 ps of setup at SS and +4.9 ps of hold at FF in the flow's own timing, and 1,946
+hold cells. No sign-off run was made on it.
+
+The first clean build of the mended RTL (commit 37fe774) was stopped in its clock tree stage. The gate balance left
+the patch input's descriptor branch, 246 port registers behind one gate, about 33 ps late after eight rounds, since
+gates moved onto one level wait for each other, one a round. The port balance then gave each register a stage of its
+own, and each new stage loaded the level, so the later registers read up to 574 ps late:
+
+.. code-block:: text
+
+   tree 1: port register front/patch_input/descriptor_slot\[5\]$_DFF_P_ at +574.5 ps from the mean, on clkbuf_port_247 (ICGx2_ASAP7_75t_L) ...
+   tree 1: 1011 port registers, the worst 574.5 ps from its clock's mean, 247 over 23.6 ps, 247 given a stage
+
+Commit 431d4c1 runs the gate balance until no gate moves (up to 20 rounds), measures every port register before any
+stage is added, and hangs at most 16 stages on one level in a round. Its clock tree stage, run on the same placed
+database, showed the descriptor gate swinging between +45 and -45 ps from its target from round 9 on. Commit d332670
+held every gate whose last move gained less than 5 ps, which froze gates that other moves had made later (worst
+branch 72 ps after six rounds). Commit 296adcf holds only a gate that its last move took across the target:
+
+.. code-block:: text
+
+   gate round 10: front/patch_input/descriptor_gate/integrated_gate at -45.4 ps from 336.7 ps, stays, since its last move from +44.2 ps crossed the target
+   gate round 19: target 336.7 ps, worst gate branch 45.0 ps from it, 0 moved
+   tree 1: 1011 port registers, the worst 50.3 ps from its clock's mean, 253 over 23.6 ps, 253 given a stage
+   tree 2: 1011 port registers, the worst 36.9 ps from its clock's mean, 12 over 23.6 ps, 8 given a stage
+   tree 3: 1011 port registers, the worst 37.6 ps from its clock's mean, 6 over 23.6 ps, 5 given a stage
+
+The descriptor branch is still early, and its registers take 253 stages of their own, one on each leaf. A stage for
+the whole branch would take one cell. That is open.
+
+The clean build of 296adcf, one ``make signoff SIGNOFF_FLAGS=--record`` in a new clone with an empty build folder,
+passed the clock tree stage with +5.2 ps of setup at SS, 0.0 ps of hold at FF and 908 hold cells, and global route
+with overflow 0, +5.1 ps of setup and +5.0 ps of hold (9,762 um more global-route wire than the development build,
+631,565 um). It was in detailed routing when this record was written, so it has no sign-off result.

@@ -352,3 +352,48 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0 (router)
      - SIGNOFF FAIL, 27 passed; frozen, equiv, routing, drc and slack pass; clocks (the base's slew miss), faults and record fail on the ECO configuration; 4 nets rerouted, V1 to M5 changed
      - Metal-only ECO trial
+   * - 49c1083 stage inputs
+     - development build to the routed timing repair, macro setup checks derated
+     - +11.3 (SS, flow)
+     - -
+     - +4.9 (FF, flow)
+     - 0
+     - -
+     - 1,946 hold cells; no sign-off run
+     - Release 1.2 candidate, Builds after the function mends
+   * - 37fe774
+     - clean build, stopped in the clock tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - descriptor branch 33 ps late after eight gate rounds; the port balance gave 247 stages and read registers up to 574.5 ps late
+     - Release 1.2 candidate, Builds after the function mends
+   * - 431d4c1, d332670
+     - clock tree stage on the placed database of 37fe774
+     - -
+     - -
+     - -
+     - -
+     - -
+     - descriptor gate swinging by 90 ps (431d4c1); gates frozen late, worst branch 72 ps (d332670)
+     - Release 1.2 candidate, Builds after the function mends
+   * - 296adcf
+     - clean build, ``make signoff SIGNOFF_FLAGS=--record``, in detailed routing at the record
+     - +5.1 (SS, global route)
+     - -
+     - +5.0 (FF, global route)
+     - 0
+     - -
+     - 908 hold cells after the tree; 266 port stages; no sign-off result
+     - Release 1.2 candidate, Builds after the function mends
+   * - 296adcf
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, 23 min, beside the clean build
+     - Release 1.2 candidate

@@ -59,8 +59,10 @@ Layout and sign-off settings:
 The candidate build of e8a3d51, before the function mends, gave setup +10.7 ps at SS and hold +0.5 ps at FF, and
 failed `clocks` on one port stage's clock slew (67.4 ps at TT) and `faults` on a fault script (*Release 1.2
 candidate*, `runs/release_1_2.rst`). A development build of commit 49c1083, that candidate with the macro check
-derate, closed at +11.3 ps of setup at SS and +4.9 ps of hold at FF in the flow's own timing, not in a sign-off run. Open: the sign-off run of the new build, the release run,
-the ECO trial on the new base, and hold cells (2,061 against 1,877 in the candidate, target within 2%, and against
+derate, closed at +11.3 ps of setup at SS and +4.9 ps of hold at FF in the flow's own timing, not in a sign-off run. Open: the sign-off run of the new build (it passed the clock tree
+stage and global route with overflow 0 and +5.1 ps of setup, and was in detailed routing at this commit), the release
+run, the ECO trial on the new base, the patch input's descriptor branch, whose 246 registers take a port stage each
+(253 stages) where one stage for the branch would serve, and hold cells (2,061 against 1,877 in the candidate, target within 2%, and against
 1,500). A CI dry run of commit 296adcf with an empty HOME passed 5 of 5 in 23 minutes.
 
 ## Release 1.1
