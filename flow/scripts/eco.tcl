@@ -158,13 +158,19 @@ close $hold_file
 read_constraints func
 
 # legalization
-# only new and resized cells move: the others are locked while the placer runs, so that the
-# routed wiring around them stays valid, and are set back to placed afterwards.
+# only new, moved and resized cells move: the others are locked while the placer runs, so that
+# the routed wiring around them stays valid, and are set back to placed afterwards. A cell is
+# the one of the same name before the change only where its master and location are the same
+# too, since the port balance gives a new stage the lowest free name, which can be that of a
+# stage it has just removed. Matched by name and master alone, such a stage, placed on its
+# level's driver, was locked there (DPL-0005, clkbuf_port_251 on clkbuf_2_1__f_clk_regs, clean
+# build of e9cab0f).
 set locked {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
+  set now [list [$instance getMaster] {*}[$instance getLocation]]
   if { [$instance getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] eq [$instance getMaster] } {
+       && [dict get $before $name] eq $now } {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }
