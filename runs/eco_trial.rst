@@ -99,8 +99,44 @@ configuration repeats the base's ``[[fault]]`` entries, whose commands name the 
 the project holds only the ECO's (``slvt_share: cannot run: database build/tessellator_backend/6_final.odb does not
 exist``). Those entries must name the ECO's database, and the configuration needs a recorded row. Both are open.
 
+Trial on the base of 65174da
+----------------------------
+
+The same description ran on the final database of the build of 65174da (*Release 1.2 candidate*, Builds of
+65174da), whose start DEF the stage found equal to the base's. The stage's own lines:
+
+.. code-block:: text
+
+   router violations after the change: 0
+   nets rerouted: 4, of which 4 changed
+   layers unchanged: V0 M1 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+
+``signoff run signoff/tessellator_backend_eco_trial.toml --record`` in its own out folder (1 hour 25 minutes with the
+stage, beside other runs) recorded its figures in ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 464 s
+   PASS  equiv        6 of 6 items passed, 740 s
+   PASS  slack        54 of 54 items passed, 595 s
+   PASS  routing      6 of 6 items passed, 1354 s
+   PASS  drc          3 of 3 items passed, 1535 s
+   PASS  faults       8 of 8 items passed, 260 s
+   FAIL  electrical   16 of 19 items passed, 588 s
+   SIGNOFF FAIL tessellator_backend_eco_trial (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, record
+
+The one failure is the base's data slew at FF on ``patch_table/net15032``, which the change does not touch. The
+faults now plant into the ECO's database and pass.
+
 The 1.3 change on paper
 -----------------------
+
+On the base of 65174da the strobe's register ``registers/offset_written$_SDFF_PP0_`` (at 150.7, 121.6 um) takes
+``registers/_0240_`` from the AOI21 ``registers/_1264_``; "OFFSET_Y not selected" is ``registers/net14783``
+(driver ``place14789``) and "no committed write" ``registers/_0280_`` (driver ``_0744_``), found by evaluating the
+address decode on the final database. The nearest NOR2 is ``spare_g52_nor2_0`` at (161.0, 124.3) um, 12.9 um from
+the register and 11.4 and 10.6 um from the two drivers, about 35 um of new wire; the revision bit 0 moves
+``registers/_1244_/B`` to ``revision_bit[0].tie_high``, 0.16 um away. The mapping below is that of the e8a3d51 base.
 
 The fix for a torn offset makes a write of OFFSET_X stage its value and a write of OFFSET_Y send both. In the RTL the
 send strobe ``offset_written`` then follows a committed write of OFFSET_Y alone. In the 1.2 netlist the strobe's

@@ -161,4 +161,84 @@ the whole branch would take one cell. That is open.
 The clean build of 296adcf, one ``make signoff SIGNOFF_FLAGS=--record`` in a new clone with an empty build folder,
 passed the clock tree stage with +5.2 ps of setup at SS, 0.0 ps of hold at FF and 908 hold cells, and global route
 with overflow 0, +5.1 ps of setup and +5.0 ps of hold (9,762 um more global-route wire than the development build,
-631,565 um). It was in detailed routing when this record was written, so it has no sign-off result.
+631,565 um). It was stopped in detailed routing by the end of its session, so it has no sign-off result.
+
+Builds of 65174da
+-----------------
+
+Commits 352d92a to e9cab0f change only records, so a clone of e9cab0f has the stage inputs of 296adcf. Its build folder
+was a copy of the stopped build's, and ``make signoff SIGNOFF_FLAGS=--record`` found every stage through global route
+unchanged by its content stamp and began at detailed routing. That routed clean in 46 minutes (``Number of
+violations = 0``). The routed repair then stopped before its reroute:
+
+.. code-block:: text
+
+   cells locked through legalization: 75641
+   [WARNING DPL-0005] Overlap check failed (1).
+    clkbuf_port_251 (BUFx8_ASAP7_75t_L) overlaps clkbuf_2_1__f_clk_regs (BUFx12_ASAP7_75t_L)
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The two cells abut and pass ``check_placement`` in the routed database. The routed port balance removed the stage
+``clkbuf_port_251``, whose register it moved, and gave the next new stage the lowest free name, the same one. The new
+stage stands on the driver of its level, ``clkbuf_2_1__f_clk_regs``, until legalization; but the stage locked every
+cell whose name and master were those of a cell before the change, so the new stage stayed on the driver. Commit
+65174da locks a cell only where its master and its location are both unchanged. Only the routed repair's input
+changes.
+
+The same checkout, moved forward to 65174da, built again from the routed repair on (``make signoff
+SIGNOFF_FLAGS=--record``, 2 hours 57 minutes with the sign-off run and the own checks, and the clean build below
+beside it). The routed repair then locked 75,640 cells and
+routed clean; its timing, in the flow's own measure on the extraction, went from -15.5 ps of setup at SS and -10.1 ps
+of hold at FF before the repair to +6.5 and +2.9 ps after it. The last stage swapped 27 cells (15 clock cells, 2 for
+slew, 4 for setup, 4 for hold with ``bist_mode`` free and 2 on scan hops) and closed at +11.0 ps of setup and +5.6 ps
+of hold.
+
+A clean clone of e9cab0f with an empty build folder was built beside it by one ``make signoff
+SIGNOFF_FLAGS=--record``; its checkout was moved forward to 65174da while it was in detailed routing, before the
+routed repair read its script. It took 5 hours 14 minutes beside the other build and a CI dry run, and failed
+as the other did. Its routed DEF and its final DEF equal the other build's byte for byte (MD5 of
+``6_final.def`` e0b36304e6ef5805b1f5f3341d4f9b06 in both, of ``5_2_detail_route.def``
+c49294e60f00b2e3652908d2bfe97859 in both), so every figure below holds for both.
+
+Sign-off of 65174da
+-------------------
+
+.. code-block:: text
+
+   layout to final stream passed
+   hand-off views passed
+   sign-off command failed with SIGNOFF FAIL tessellator_backend (not signed off): 25 passed; failed: clocks, electrical, faults; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 512 s
+           fail slew/func/FF: 10 pins over; worst patch_table/_642_/A1 0.3301 ns (at most 0.32), patch_table/_592_/A1 0.33 ns (at most 0.32)
+   FAIL  clocks       24 of 25 items passed, 1320 s
+           fail pending/slew/*: nothing fails under the pending row tessellator_backend:clocks:slew/*: remove the row
+   FAIL  faults       8 of 9 items passed, 176 s
+           fail pending/slvt_over_limit: nothing fails under the pending row tessellator_backend:faults:slvt_over_limit: remove the row
+
+``clocks`` and ``faults`` fail only on their pending rows: the clock slew of the port stages is now 57.1 ps at TT
+(limit 60), and the fault script that skips dont_touch cells passes. Both rows are removed. Every other check passed,
+``structure`` with the exact reserved bits among them; the lock check was not applicable in the build's clone.
+
+The one miss is data slew at FF on ``patch_table/net15032``: a BUFx24 (``wire15044``, the resizer's) drives 101 gate
+inputs spread over 13 by 31 um. The slew at the far loads is 299.9 ps at SS, 308.4 ps at TT and 330.1 ps at FF, and
+at the driver's pin 17.0 ps, so the wire sets it. The final stage's slew swaps look only at drivers over 200 ps, and
+a swap would not serve: on the final database and extraction at FF, the driver's L and SL variants gave 328.4 and
+326.4 ps against 330.1 ps with R. The net has to be split ahead of the routed repair's reroute, which needs a new
+routed repair and sign-off. It is open, and listed in signoff/pending. ``signoff run --release`` was not run, since
+the sign-off run failed.
+
+Figures of the sign-off run against 1.1 and the targets are in the README (Release 1.2). Hold cells by
+``tools/hold_cells.tcl`` on the final database: 1,918 (1,265 logic, 588 scan SI, 65 collar mux inputs), against
+1,877 in 1.1 and 2,061 in the candidate of e8a3d51. The sign-off run's single skew figure, ``clock_skew_ns``, reads
+60.2 ps, and names no corner; ``make clock-trace`` on the same database and extraction gives 40.0, 37.2 and 38.3 ps
+over the registers in func at SS, TT and FF, with mean arrivals of 329.1, 243.0 and 194.8 ps. The trace's clock cells
+by threshold variant are in ``build/tessellator_backend/clock_trace/report.txt``; 9 clock cells are SLVT after the
+final stage's clock swaps. The trace stopped twice on the 1.2 base before it ran: on the spare flip-flops, whose
+clock pins sit on their group's tie-low cell, and on one leaf clock buffer, ``clkbuf_leaf_37_clk_regs``, whose net
+has no load. It now leaves out the spares and lists clock cells without a load. That buffer is left from the tree
+after the port balance and the chain order took its registers; it is open.
+

@@ -397,3 +397,48 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 5 passed, 0 failed, 23 min, beside the clean build
      - Release 1.2 candidate
+   * - e9cab0f
+     - resumed from the global-route database of 296adcf (equal stamps), ``make signoff``
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - routed repair stopped on DPL-0033: a new port stage reused a removed stage's name and was locked on its level's driver
+     - Release 1.2 candidate, Builds of 65174da
+   * - 65174da
+     - same checkout, rebuilt from the routed repair, ``make signoff SIGNOFF_FLAGS=--record``
+     - +11.0 (SS)
+     - 0.0
+     - +5.6 (FF, every mode)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL, 25 passed; electrical: data slew 330.1 ps at FF on patch_table/net15032; clocks and faults only on pending rows; 1,918 hold cells; 10,830.1 um2
+     - Release 1.2 candidate, Sign-off of 65174da
+   * - 65174da
+     - clean clone of e9cab0f moved to 65174da in detailed routing, empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` (5 h 14 min)
+     - +11.0 (SS)
+     - 0.0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - final and routed DEF equal to the row above byte for byte; same verdict
+     - Release 1.2 candidate, Builds of 65174da
+   * - 65174da base
+     - ``make eco-trial`` and a whole sign-off run of the ECO configuration with ``--record``
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - SIGNOFF FAIL, 28 passed; frozen, equiv, slack, routing, drc and faults pass; electrical fails on the base's slew miss; 4 nets rerouted
+     - Metal-only ECO trial
+   * - 65174da
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, 21 min, beside two builds
+     - Release 1.2 candidate

@@ -125,9 +125,16 @@ puts $clock_file "pin\tclock_port\tkind\tbranch\tlevels\tarrival_ps"
 set pins 0
 set unclocked 0
 set branch_of_instance {}
+set spare_flops 0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   if { ![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+    continue
+  }
+  # spare flip-flops stay off the tree in the base, their clock pins on their group's tie-low
+  # cell, so they have no clock to trace; any other clock pin without a clock input stops
+  if { [string match spare_* [$instance getName]] } {
+    incr spare_flops
     continue
   }
   foreach iterm [$instance getITerms] {
@@ -154,7 +161,7 @@ foreach instance [$block getInsts] {
   }
 }
 close $clock_file
-puts "clock pins traced: $pins, $unclocked with no arrival in this mode"
+puts "clock pins traced: $pins, $unclocked with no arrival in this mode, $spare_flops spare flip-flops left out"
 
 # clock cells
 # every cell that drives a clock net, by master family and threshold variant, with the branches
@@ -185,6 +192,21 @@ proc branches_below { instance } {
   return [dict keys $branches]
 }
 
+proc clock_loads { instance } {
+  set loads 0
+  foreach output [$instance getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+      foreach iterm [[$output getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set unloaded {}
 set cell_file [open [file join $::env(TRACE_OUT) cells.tsv] w]
 puts $cell_file "cell\tmaster\tfamily\tvariant\tbranch\tbranches_below"
 set clock_cells 0
@@ -197,8 +219,14 @@ foreach instance [$block getInsts] {
     error "clock cell [$instance getName] has master $master, which is not a kit cell"
   }
   set branches [branches_below $instance]
+  # a clock cell whose output net has no load at all is listed as such; one with loads that
+  # reach no traced clock pin stops the trace
   if { [llength $branches] == 0 } {
-    error "clock cell [$instance getName] feeds no traced clock pin"
+    if { [clock_loads $instance] > 0 } {
+      error "clock cell [$instance getName] feeds no traced clock pin"
+    }
+    lappend unloaded [$instance getName]
+    set branches [list "no load"]
   }
   if { [string match ICG* $master] } {
     set branch "gate [$instance getName]"
@@ -212,7 +240,7 @@ foreach instance [$block getInsts] {
   incr clock_cells
 }
 close $cell_file
-puts "clock cells traced: $clock_cells"
+puts "clock cells traced: $clock_cells, [llength $unloaded] without a load: [join $unloaded { }]"
 
 # hold cells
 # the worst hold path through each hold cell's output. The delay that the hold cells give the

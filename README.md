@@ -21,9 +21,11 @@ global-route congestion map is `runs/congestion.png`.
 Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
 alone after the base layers are built, and software can tell a metal revision from the base. It also mends five
 function faults at the resets, the offset, the BIST register and the latency credit, derates the macros' setup checks
-at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. Its build is a clean clone of
-commit 296adcf, from an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`. That build had not ended
-at this commit, so release 1.2 is **not signed off**, and signoff/pending lists what stays open.
+at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. A clean clone with an empty build
+folder, built by one `make signoff SIGNOFF_FLAGS=--record` at the stage inputs of commit 65174da, gave **SIGNOFF
+FAIL** on one check: data slew at FF on ten loads of one patch-table net (330.1 ps against 320 ps). Release 1.2 is
+therefore **not signed off**, and signoff/pending lists what stays open (*Release 1.2 candidate*, Builds of 65174da
+and Sign-off of 65174da, `runs/release_1_2.rst`).
 
 Function, in commit 4831628, with a bench check for each fault that fails before it (*Function faults mended in
 release 1.2*, `runs/function_faults.rst`):
@@ -56,14 +58,33 @@ Layout and sign-off settings:
   slack passed (*Metal-only ECO trial*, `runs/eco_trial.rst`). The ECO configuration now plants its database faults in
   the ECO's own database.
 
-The candidate build of e8a3d51, before the function mends, gave setup +10.7 ps at SS and hold +0.5 ps at FF, and
-failed `clocks` on one port stage's clock slew (67.4 ps at TT) and `faults` on a fault script (*Release 1.2
-candidate*, `runs/release_1_2.rst`). A development build of commit 49c1083, that candidate with the macro check
-derate, closed at +11.3 ps of setup at SS and +4.9 ps of hold at FF in the flow's own timing, not in a sign-off run. Open: the sign-off run of the new build (it passed the clock tree
-stage and global route with overflow 0 and +5.1 ps of setup, and was in detailed routing at this commit), the release
-run, the ECO trial on the new base, the patch input's descriptor branch, whose 246 registers take a port stage each
-(253 stages) where one stage for the branch would serve, and hold cells (2,061 against 1,877 in the candidate, target within 2%, and against
-1,500). A CI dry run of commit 296adcf with an empty HOME passed 5 of 5 in 23 minutes.
+The build of 65174da (the mended RTL, the macro check derate, the exact reserved bits and the routed repair's lock
+fix) against the targets, each from its sign-off run or, where named, the project's scripts on the same database.
+Figures that touch the macros rest on their typical-only views and are estimates.
+
+| target | measured, build of 65174da | result |
+|---|---|---|
+| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 25 checks passed; `electrical` fails on data slew at FF (10 pins of `patch_table/net15032`, up to 330.1 ps against 320 ps) | missed |
+| setup at SS at least 0, hold at FF at least 0 in every mode | +11.0 ps; +5.6 ps in func, bist and shift | met |
+| port skew within 47.15 ps | 19.9 ps at SS | met |
+| `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 60.2 ps (one figure, no corner given), mean insertion 307.5 ps at SS; `make clock-trace` over the registers, func: 40.0 / 37.2 / 38.3 ps at SS / TT / FF | skew missed by 0.2 ps on the sign-off figure; insertion met |
+| clock slew at most 60 ps | 57.1 ps at TT | met |
+| IR drop at most 2.5% | 1.93% | met |
+| SLVT at most 35% | 1.03% (806 of 78,047 cells) | met |
+| spares within 20 um, 1 to 2% of the area | 18.9 um, 1.47% (156.9 um2), none changed | met |
+| own checks and the views' read-back | passed | met |
+| overflow 0 at global route | 0 | met |
+| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,918 (1,265 logic, 588 scan SI, 65 collar mux inputs) | both missed |
+| standard-cell area within 2% of 10,578 um2, spares apart | 10,673.2 um2 (+0.90%) | met |
+| wire length within 2% of 493,070 um | 500,487 um (+1.5%) | met |
+| power at TT within 2% of 189.34 mW | 189.76 mW (+0.22%), of it 6.74 mW in the clock network | met |
+
+Open: the slew miss, whose net has to be split ahead of the routed repair's reroute; the hold cells; the sign-off
+skew figure; the patch input's descriptor branch, whose registers take a port stage each (257 port-stage pins) where
+one stage for the branch would serve; one leaf clock buffer left without a load (`clkbuf_leaf_37_clk_regs`, found by
+the clock trace); `signoff run --release`, which was not run since the sign-off run failed. The ECO trial on the new
+base is in *Metal-only ECO trial* (`runs/eco_trial.rst`). A CI dry run of 65174da with an empty HOME passed 5 of 5 in
+21 minutes.
 
 ## Release 1.1
 
