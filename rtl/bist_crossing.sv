@@ -77,8 +77,9 @@ module bist_crossing (
   // the controllers clear their finished flags at the edge that ends run_start
   assign run_complete = running && !run_start && (&controller_finished) && (&macro_done);
 
-  // A run whose request falls before it ends, at an APB reset, ends without an acknowledge. Its status then never
-  // answers a later start, which gets a run of its own.
+  // A run during which the core sees the APB reset ends without an acknowledge. Its status then never answers a
+  // later start, which gets a run of its own. A request that falls and rises again without an APB reset, after a
+  // core reset that ended before the apb side saw it, is answered by the run under way.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       running <= 1'b0;
@@ -94,7 +95,7 @@ module bist_crossing (
       end
       if (accept) begin
         run_requested <= 1'b1;
-      end else if (!request_seen) begin
+      end else if (apb_reset_seen) begin
         run_requested <= 1'b0;
       end
       if (run_complete) begin
