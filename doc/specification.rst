@@ -257,7 +257,8 @@ Memories
 Each macro sits behind a wrapper together with its collar. The kit's simulation models of these macros are missing
 or have other pin names, so the project provides its own models with the pin names of the LEF. The macros' Liberty is
 typical only. The kit's standard cells slow down by about 1.45 from TT to SS, so the constraints derate macro delays
-late by that ratio at SS and early by the cells' TT-to-FF ratio at FF, never by less than 10% either way. Any
+and the macros' setup checks late by that ratio at SS, and macro delays early by the cells' TT-to-FF ratio at FF,
+never by less than 10% either way. Any
 figure that rests on a macro path is an estimate. Read data of a register file is valid in the cycle after its read
 address, and a read and a write of one address in the same cycle give no defined read data.
 
@@ -306,9 +307,12 @@ The APB side sends the current offset, x and y together, after each write of OFF
 core leaves reset. The core takes it when the transfer completes. The BIST start is a level request that carries a
 4-bit tag. It stays high until a done with that tag returns, so a core that leaves reset while the request is high
 starts the test again. The APB side drops the request and clears busy when it sees ``bist_mode`` low. The core
-acknowledges a test only while the request that started it is still high. A test whose request falls before it ends,
-at an APB reset, ends without an acknowledge, and a request that is high by then starts a new test, so a start made
-after an APB reset never takes the status of a test started before it.
+acknowledges a test only while the request is high and only if its own view of the APB reset has not been asserted
+since the test started. A test during which that view is asserted ends without an acknowledge, and a request that is
+high by then starts a new test, so a start made after an APB reset never takes the status of a test started before
+it. A core reset that ends before the APB side sees it lets the core restart the test from the request that is still
+high. The APB side then drops and raises the request for that reset, and the restarted test answers the raised
+request, so the core runs one test after the reset.
 
 Read data and ``apb_slverr`` are registered in each cycle of a transfer before its last. A write takes effect only when
 that registered ``apb_slverr`` is low, so the response and the write follow the same decision even when busy or the
