@@ -4,7 +4,8 @@ Function faults mended in release 1.2
 Five faults broke rules of *Tessellator back end interface* with legal input. Each was mended at its cause in commit
 4831628, and the bench checks of commit a7da9e9 fail on the RTL before it (commit 49c1083) and pass after it. The
 failure lines below are from those checks on the earlier RTL. Two sign-off settings were also weaker than the
-specification states, and were corrected in commit 49c1083.
+specification states, and were corrected in commit 49c1083. The mend of the BIST acknowledge broke the rerun after a
+short core reset, which commit ba9030c mends.
 
 Both resets and the offset
 --------------------------
@@ -88,6 +89,32 @@ during it ends without an acknowledge, and the new start gets a test of its own.
 .. code-block:: text
 
    [14759000] ERROR BIST_CTRL reads 00000014 with done set 1398 cycles after its start, before a test of its own
+
+BIST rerun after a short core reset
+-----------------------------------
+
+The mend above cleared the core's mark of a requested test on every fall of the request. A core reset shorter than
+about two ``apb_clk`` cycles ends before the APB side sees it, so the core took the request that was still high and
+restarted the test with the mark set. The APB side then dropped its request for the core reset and raised it again,
+and that fall cleared the mark. The restarted test ended without an acknowledge, and the raised request started a
+second one, so ``bist_done`` rose, fell six cycles later with no start or reset, and BIST_CTRL read busy until the
+second test ended.
+
+Commit ba9030c clears the mark only while the core's own view of the APB reset is asserted, the case that the mend
+was made for. The ``bist`` run of commit 46e29ea cuts a test with a core reset 1,000 cycles after its start (5 edges)
+and 15 cycles after the start's write (6 edges), and fails on the RTL before ba9030c:
+
+.. code-block:: text
+
+   [12512000] ERROR bist_done fell again after rising 2571 cycles after a core reset, with no start or reset
+   [12512000] ERROR BIST_CTRL busy until 5201 cycles after a core reset during a test, limit 4000
+   [18763000] ERROR bist_done fell again after rising 2571 cycles after a core reset, with no start or reset
+   [18763000] ERROR BIST_CTRL busy until 5200 cycles after a core reset during a test, limit 4000
+
+After the mend ``bist_done`` rises once, 2,571 cycles after ``reset_n`` rises, and BIST_CTRL reads done at the next
+poll (2,627 and 2,626 cycles). ``signoff run --only design,bench,coverage,mutants`` on commit 32e0ec6 passed all
+four: the bench (16 items, ``bench_bist_cycles`` 2,579 and ``bench_triangles_per_cycle`` 0.9891), coverage, and
+mutants with the same seven survivors.
 
 Refused start
 -------------
