@@ -2,8 +2,8 @@ Release 1.2 candidate
 =====================
 
 Release 1.2 adds spare cells and a metal-programmable revision to the base (*Spare cells of release 1.2*) and a
-metal-only ECO stage (*Metal-only ECO trial*). The candidate below is not signed off: its one clean build failed two
-checks, and no clean build has been made since their fixes.
+metal-only ECO stage (*Metal-only ECO trial*). The candidate below is not signed off: each of its clean builds has failed
+sign-off, the latest, of 6967dac, on hold and clock slew at the point input.
 
 Builds
 ------
@@ -242,3 +242,103 @@ clock pins sit on their group's tie-low cell, and on one leaf clock buffer, ``cl
 has no load. It now leaves out the spares and lists clock cells without a load. That buffer is left from the tree
 after the port balance and the chain order took its registers; it is open.
 
+
+Build of 6967dac
+----------------
+
+Commit ba9030c changes the RTL (*Function faults mended in release 1.2*, BIST rerun after a short core reset), so
+the layout was built again from synthesis. A clean clone of ba9030c with an empty build folder was started with one
+``make signoff SIGNOFF_FLAGS=--record``; its checkout was moved forward to 6967dac during global routing, before the
+routed repair read its script, and commits 46e29ea to 6967dac change only the testbench, documents, records and the
+routed repair's script. The build took 4 hours 49 minutes to the sign-off verdict, beside a trial of the routed
+repair and a CI dry run.
+
+The clock tree stage closed at +3.1 ps of setup at SS and 0.0 ps of hold at FF with 802 hold cells, and global route
+with overflow 0, +5.1 ps of setup and -2.5 ps of hold at FF before the routed repair. Detailed routing ended with
+``Number of violations = 0``.
+
+Slew at the reroute
+~~~~~~~~~~~~~~~~~~~
+
+The routed repair reroutes every net, and on the build of 65174da that reroute raised the data slew of the patch
+table's nets by up to 35% at FF, on the database's own extraction before and after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (net ``patch_table/net15032``, 101 loads)
+     - Routed, before the repair (ps)
+     - After the reroute (ps)
+   * - ``patch_table/_642_/A1``
+     - 263.3
+     - 330.1
+   * - ``patch_table/_592_/A1``
+     - 263.3
+     - 330.0
+
+The net's wire capacitance stayed at 18.3 to 18.7 fF and its pin capacitance at 65.5 fF at FF, so the new route's
+topology, not its length, raised the slew. Commit 6967dac splits such nets ahead of the reroute: after its slew
+repair, the routed repair moves the farther half of the loads of each net of more than 16 loads, whose worst load
+slew is over 230 ps with more than half of it from the wire, behind a ``BUFx12f`` at their centre. A trial of that
+stage on the routed database of 65174da split 7 nets (``patch_table/net15032`` among them) and left the worst data
+slew at 307.8 ps after the reroute. In the build of 6967dac it split three nets:
+
+.. code-block:: text
+
+   split front/evaluator/sum_x/first_product/net14808: 43 of 86 loads behind a buffer at (138.7, 28.9), slew 278.1 -> 59.8 ps
+   split back/triangle_output/net16972: 23 of 46 loads behind a buffer at (206.1, 11.4), slew 288.0 -> 31.1 ps
+   split patch_table/net15329: 49 of 97 loads behind a buffer at (108.1, 77.9), slew 270.9 -> 61.4 ps
+   routed repair: 1 nets within 20 ps of the 320 ps slew limit, worst data slew 310.1 ps on front/evaluator/second_weight_e1\[5\]
+
+Hold at the point input
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair closed its hold repair with every endpoint at least 10 ps at FF on the parasitics that it read, but
+after the reroute 126 endpoints missed hold at FF, nearly all the data pins of ``front/point_input/head_point``:
+
+.. code-block:: text
+
+   after the change slow setup worst slack 1.4 ps
+   after the change fast hold worst slack -10.7 ps
+   after the swaps slow setup worst slack 10.7 ps
+   after the swaps fast hold worst slack -9.2 ps
+
+``head_point[7]/D`` had 15.4 ps before the reroute and -10.7 ps after it. The head registers are port registers,
+and the port balance gives each its own stage (``clkbuf_port_546`` on ``head_point[7]``, 19.5 ps at FF), while the
+skid registers that launch into them have none. Their branch buffers each drive one clock gate over a long wire
+(``clkbuf_branch_35``, 20.7 fF, and ``clkbuf_branch_100``, 17.8 fF), and the reroute moved the head side later than
+the skid side. In the build of 65174da the same path closed at +21.5 ps. The last stage's threshold swaps found no
+swap for these pins, so hold at FF stays at -9.2 ps in the flow's measure. The fix belongs in the routed repair:
+repair the port registers' data pins that a register launches into to a margin that covers the reroute, as the patch
+table's pins are repaired to 25 ps, or keep such registers out of the per-register port stages.
+
+Sign-off of 6967dac
+-------------------
+
+.. code-block:: text
+
+   layout to final stream passed
+   hand-off views passed
+   sign-off command failed with SIGNOFF FAIL tessellator_backend (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 692 s
+           fail pending/slew/*: nothing fails under the pending row tessellator_backend:electrical:slew/*: remove the row
+   FAIL  slack        48 of 54 items passed, 697 s
+           fail hold/func/TT: -0.001714 ns (at least 0), point_data[38] to front/point_input/head_point[38]$_DFF_P_/D; 2 of 18848 endpoints miss, by 0.002025 ns in all
+           fail hold/func/FF: -0.009165 ns (at least 0), front/point_input/skid_point[7]$_DFF_P_/QN to front/point_input/head_point[7]$_DFF_P_/D; 39 of 18848 endpoints miss, by 0.1266 ns in all
+   FAIL  clocks       21 of 24 items passed, 1416 s
+           fail slew/func/TT: 71.282 ps (at most 60), front/point_input/backlog[2]$_SDFF_PP0_/CLK; 7 of 8705 pins over
+
+``bist`` and ``shift`` fail hold as ``func`` does. The slew miss of 65174da is closed: ``electrical`` fails only on
+its pending row, which is removed. Setup at SS is +10.7 ps. The clock slew miss lies in the same part of the block
+as the hold miss, on seven point-input registers (``backlog[2]`` at 71.3 ps at TT), and was not traced further.
+Every other check passed, among them ``equiv``, ``gatesim``, ``bench`` (16 items, ``bench_bist_cycles`` 2,579 and
+``bench_triangles_per_cycle`` 0.9891), ``mutants`` with the same seven survivors, ``drc`` and ``lvs``. The spare
+report passed (18.9 um, 1.47%, none changed).
+
+Hold cells by ``tools/hold_cells.tcl`` on the final database: 1,727 (1,293 logic, 415 scan SI, 19 collar mux inputs),
+against 1,918 in the build of 65174da. The sign-off run's skew figure reads 62.1 ps and the mean insertion 311.2 ps at
+SS; clock power rose from 6.74 to 9.23 mW, which was not traced. ``signoff run --release`` was not run, since the
+sign-off run failed, and the ECO trial was not run on this base. All three misses are listed in signoff/pending.

@@ -442,3 +442,39 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 5 passed, 0 failed, 21 min, beside two builds
      - Release 1.2 candidate
+   * - 32e0ec6
+     - ``signoff run --only design,bench,coverage,mutants``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - SIGNOFF PARTIAL, 4 passed; bench 16 items, mutants with the same seven survivors
+     - Function faults mended in release 1.2, BIST rerun after a short core reset
+   * - 65174da base, routed repair of 6967dac
+     - the routed repair stage alone on the routed database of 65174da, 5 threads
+     - +3.6 (SS, flow)
+     - -
+     - +3.0 (FF, flow)
+     - -
+     - 0 (router)
+     - 7 nets split; worst data slew 307.8 ps after the reroute
+     - Release 1.2 candidate, Build of 6967dac
+   * - 6967dac
+     - clean clone of ba9030c moved to 6967dac in global routing, empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` (4 h 49 min to the verdict)
+     - +10.7 (SS)
+     - 0.0
+     - -9.2 (FF, every mode); -1.7 (TT)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL, 25 passed; slack: hold on front/point_input/head_point; clocks: slew 71.3 ps at TT; electrical only on its pending row; 1,727 hold cells; 10,850.9 um2
+     - Release 1.2 candidate, Sign-off of 6967dac
+   * - 6967dac
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, 30 min, beside the build
+     - Release 1.2 candidate

@@ -19,16 +19,17 @@ global-route congestion map is `runs/congestion.png`.
 ## Release 1.2 (not signed off)
 
 Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
-alone after the base layers are built, and software can tell a metal revision from the base. It also mends five
-function faults at the resets, the offset, the BIST register and the latency credit, derates the macros' setup checks
+alone after the base layers are built, and software can tell a metal revision from the base. It also mends six
+function faults at the resets, the offset, the BIST register, the BIST rerun and the latency credit, derates the macros' setup checks
 at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. A clean clone with an empty build
-folder, built by one `make signoff SIGNOFF_FLAGS=--record` at the stage inputs of commit 65174da, gave **SIGNOFF
-FAIL** on one check: data slew at FF on ten loads of one patch-table net (330.1 ps against 320 ps). Release 1.2 is
-therefore **not signed off**, and signoff/pending lists what stays open (*Release 1.2 candidate*, Builds of 65174da
-and Sign-off of 65174da, `runs/release_1_2.rst`).
+folder, built by one `make signoff SIGNOFF_FLAGS=--record` at the stage inputs of commit 6967dac, gave **SIGNOFF
+FAIL** with 25 checks passed. The data slew miss of the build of 65174da is closed (worst data slew 310.1 ps in the
+flow's measure), but hold at FF misses by 9.2 ps on the point input's head registers and clock slew at TT reads
+71.3 ps on seven point-input registers. Release 1.2 is therefore **not signed off**, and signoff/pending lists what
+stays open (*Release 1.2 candidate*, Build of 6967dac and Sign-off of 6967dac, `runs/release_1_2.rst`).
 
-Function, in commit 4831628, with a bench check for each fault that fails before it (*Function faults mended in
-release 1.2*, `runs/function_faults.rst`):
+Function, in commits 4831628 and ba9030c, with a bench check for each fault that fails before it (*Function faults
+mended in release 1.2*, `runs/function_faults.rst`):
 
 * when both resets are asserted, the core takes the APB reset from the pin through a synchronizer of its own, so it
   never keeps an offset sent before the APB reset;
@@ -36,7 +37,9 @@ release 1.2*, `runs/function_faults.rst`):
 * a second credit count, the backlog, holds the latency bound of 18 cycles for bursts after idle with one edge setup
   unit. The throughput stays at 0.9891 with two and three units and is 0.5957 with one. `make bench-edge-units` runs
   the whole bench with one and with three units;
-* a BIST start after an APB reset gets a test of its own, and a start refused with `apb_slverr` has no effect.
+* a BIST start after an APB reset gets a test of its own, and a start refused with `apb_slverr` has no effect;
+* a core reset during a BIST test gives one test after the release, also when the reset ends before the APB side
+  sees it, since the core forgets a test's request only at an APB reset. The test takes 2,579 cycles.
 
 Layout and sign-off settings:
 
@@ -44,6 +47,9 @@ Layout and sign-off settings:
   at SS);
 * the structure allowances name `point_data[60]` to `[63]`, `patch_data[246]` to `[255]` and `triangle_data[470]` to
   `[511]`, so no functional bit is waived;
+* the routed repair moves the farther half of the loads of a net of more than 16 loads, whose slew over 230 ps comes
+  mostly from the wire, behind a buffer of their own before it reroutes the design, since the reroute raised such
+  slews by up to 35%;
 * the port balance sizes each new stage until its register's clock slew is within 60 ps at SS, measures every port
   register before adding stages, and hangs at most 16 stages on one level in a round;
 * the clock tree's gate balance runs until no gate moves, up to 20 rounds, and a gate that a move takes across its
@@ -58,33 +64,36 @@ Layout and sign-off settings:
   slack passed (*Metal-only ECO trial*, `runs/eco_trial.rst`). The ECO configuration now plants its database faults in
   the ECO's own database.
 
-The build of 65174da (the mended RTL, the macro check derate, the exact reserved bits and the routed repair's lock
-fix) against the targets, each from its sign-off run or, where named, the project's scripts on the same database.
-Figures that touch the macros rest on their typical-only views and are estimates.
+The build of 6967dac (the mended RTL, the routed repair's net split) against the targets, each from its sign-off run
+or, where named, the project's scripts and the flow's own reports on the same database. Figures that touch the macros
+rest on their typical-only views and are estimates.
 
-| target | measured, build of 65174da | result |
+| target | measured, build of 6967dac | result |
 |---|---|---|
-| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 25 checks passed; `electrical` fails on data slew at FF (10 pins of `patch_table/net15032`, up to 330.1 ps against 320 ps) | missed |
-| setup at SS at least 0, hold at FF at least 0 in every mode | +11.0 ps; +5.6 ps in func, bist and shift | met |
-| port skew within 47.15 ps | 19.9 ps at SS | met |
-| `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 60.2 ps (one figure, no corner given), mean insertion 307.5 ps at SS; `make clock-trace` over the registers, func: 40.0 / 37.2 / 38.3 ps at SS / TT / FF | skew missed by 0.2 ps on the sign-off figure; insertion met |
-| clock slew at most 60 ps | 57.1 ps at TT | met |
-| IR drop at most 2.5% | 1.93% | met |
-| SLVT at most 35% | 1.03% (806 of 78,047 cells) | met |
-| spares within 20 um, 1 to 2% of the area | 18.9 um, 1.47% (156.9 um2), none changed | met |
-| own checks and the views' read-back | passed | met |
+| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 25 checks passed; `slack` fails on hold, `clocks` on clock slew; `electrical` fails only on its pending row, since the slew miss of 65174da is closed | missed |
+| setup at SS at least 0, hold at FF at least 0 in every mode | +10.7 ps; -9.2 ps at FF in func, bist and shift (39 to 40 endpoints, all in `front/point_input`), -1.7 ps at TT | hold missed |
+| port skew within 47.15 ps | 26.2 ps at SS | met |
+| `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 62.1 ps (one figure, no corner given), mean insertion 311.2 ps at SS | skew missed; insertion met |
+| clock slew at most 60 ps | 71.3 ps at TT (7 pins in `front/point_input`) | missed |
+| IR drop at most 2.5% | 1.94% | met |
+| SLVT at most 35% | 0.7% (538 of 72,745 cells, the flow's count) | met |
+| own checks and the views' read-back | see *Release 1.2 candidate*, Sign-off of 6967dac | see there |
 | overflow 0 at global route | 0 | met |
-| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,918 (1,265 logic, 588 scan SI, 65 collar mux inputs) | both missed |
-| standard-cell area within 2% of 10,578 um2, spares apart | 10,673.2 um2 (+0.90%) | met |
-| wire length within 2% of 493,070 um | 500,487 um (+1.5%) | met |
-| power at TT within 2% of 189.34 mW | 189.76 mW (+0.22%), of it 6.74 mW in the clock network | met |
+| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,727 (1,293 logic, 415 scan SI, 19 collar mux inputs) | 1,915 met; 1,500 missed |
+| standard-cell area within 2% of 10,578 um2, spares apart | 10,693.9 um2 (+1.10%) | met |
+| spares within 20 um, 1 to 2% of the area | 18.9 um, 1.47% (156.9 um2), none changed | met |
+| wire length within 2% of 493,070 um | 500,119 um (+1.4%) | met |
+| power at TT within 2% of 189.34 mW | 192.12 mW (+1.5%), of it 9.23 mW in the clock network (6.74 mW in the build of 65174da) | met |
 
-Open: the slew miss, whose net has to be split ahead of the routed repair's reroute; the hold cells; the sign-off
-skew figure; the patch input's descriptor branch, whose registers take a port stage each (257 port-stage pins) where
-one stage for the branch would serve; one leaf clock buffer left without a load (`clkbuf_leaf_37_clk_regs`, found by
-the clock trace); `signoff run --release`, which was not run since the sign-off run failed. The ECO trial on the new
-base is in *Metal-only ECO trial* (`runs/eco_trial.rst`). A CI dry run of 65174da with an empty HOME passed 5 of 5 in
-21 minutes.
+The function figures of this build's bench are those of release 1.2: throughput 0.9891, a BIST test of 2,579 cycles.
+
+Open: hold at FF and TT on the point input's head registers, which the routed repair's reroute moved by up to 26 ps
+after its hold repair; the clock slew at the point input; the hold cells against 1,500; the sign-off skew figure;
+the per-register port stages of the patch input's descriptor branch and of the point input's head registers, where
+one stage for the branch would serve; `signoff run --release`, which was not run since the sign-off run failed; the
+ECO trial on the new base, which has not run (its last run, on the base of 65174da, is in *Metal-only ECO trial*,
+`runs/eco_trial.rst`); the clock trace, which on the build of 65174da found one leaf clock buffer without a load,
+has not run on this build. A CI dry run of 6967dac with an empty HOME passed 5 of 5 in 30 minutes, beside the build.
 
 ## Release 1.1
 
