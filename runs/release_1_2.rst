@@ -336,7 +336,8 @@ its pending row, which is removed. Setup at SS is +10.7 ps. The clock slew miss 
 as the hold miss, on seven point-input registers (``backlog[2]`` at 71.3 ps at TT), and was not traced further.
 Every other check passed, among them ``equiv``, ``gatesim``, ``bench`` (16 items, ``bench_bist_cycles`` 2,579 and
 ``bench_triangles_per_cycle`` 0.9891), ``mutants`` with the same seven survivors, ``drc`` and ``lvs``. The spare
-report passed (18.9 um, 1.47%, none changed).
+report passed (18.9 um, 1.47%, none changed), and so did the project's own checks, ``make bench-edge-units`` with
+one and three units among them, and the views' read-back. The whole ``make signoff`` took 5 hours 13 minutes.
 
 Hold cells by ``tools/hold_cells.tcl`` on the final database: 1,727 (1,293 logic, 415 scan SI, 19 collar mux inputs),
 against 1,918 in the build of 65174da. The sign-off run's skew figure reads 62.1 ps and the mean insertion 311.2 ps at

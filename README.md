@@ -77,7 +77,7 @@ rest on their typical-only views and are estimates.
 | clock slew at most 60 ps | 71.3 ps at TT (7 pins in `front/point_input`) | missed |
 | IR drop at most 2.5% | 1.94% | met |
 | SLVT at most 35% | 0.7% (538 of 72,745 cells, the flow's count) | met |
-| own checks and the views' read-back | see *Release 1.2 candidate*, Sign-off of 6967dac | see there |
+| own checks and the views' read-back | passed, `make bench-edge-units` among them (every run with one and with three units) | met |
 | overflow 0 at global route | 0 | met |
 | hold cells within 2% of 1.1 (1,915), and 1,500 | 1,727 (1,293 logic, 415 scan SI, 19 collar mux inputs) | 1,915 met; 1,500 missed |
 | standard-cell area within 2% of 10,578 um2, spares apart | 10,693.9 um2 (+1.10%) | met |
