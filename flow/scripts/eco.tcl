@@ -99,18 +99,42 @@ foreach port [$block getBTerms] {
 }
 global_connect
 
-# port registers at the mean arrival, measured again on the routed clock nets. The new
-# stages are placed with the repair's cells below, and every net is routed again.
-proc refresh_parasitics { } {
-  estimate_parasitics -placement
-  read_extracted [file rootname $::env(INPUT_DB)].spef
+# port registers on the routed clock nets
+# the clock tree stage balances the port registers on placement estimates, and this stage
+# only measures them. A stage added here would be timed on a placement estimate of its own net
+# until the reroute below builds it. On the clean build of 6967dac, a balance here gave 266
+# registers a stage of their own, each already within the limit (the worst 39.2 ps from its
+# clock's mean), and the reroute then took up to 32 ps of hold at FF from the point input's
+# registers on such stages (head_point[7]/D from +15.4 to -10.7 ps), against 0.2 ps on average
+# from the other endpoints. Seven of those stages, hung behind an earlier stage about 100 um
+# from their registers, left 71.3 ps of clock slew at TT against sign-off's 60 ps
+# (runs/release_1_2.rst). The measure is that of the balance: each port register's rising
+# arrival at SS against the mean over its clock's registers.
+proc report_port_registers { label } {
+  set block [ord::get_db_block]
+  set means {}
+  foreach port {clk apb_clk} {
+    set root [[$block findBTerm $port] getNet]
+    set arrivals [lmap pin [registers_below $root] { clock_arrival $pin }]
+    dict set means [$root getName] [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  set pins [port_registers]
+  set worst 0.0
+  set worst_name ""
+  foreach pin $pins {
+    set mean [dict get $means [[clock_root [$pin getNet]] getName]]
+    set deviation [expr { [clock_arrival $pin] - $mean }]
+    if { abs($deviation) > abs($worst) } {
+      set worst $deviation
+      set worst_name [[$pin getInst] getName]
+    }
+  }
+  puts [format "port registers %s: %d, the worst %s at %+.1f ps from its clock's mean" \
+    $label [llength $pins] $worst_name $worst]
 }
-foreach round {1 2} {
-  balance_port_registers "routed $round" 0
-}
-
 estimate_parasitics -placement
 read_extracted [file rootname $::env(INPUT_DB)].spef
+report_port_registers "routed"
 
 repair_design_with_margin
 
@@ -323,6 +347,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT_DB)].spef
 read_extracted [file rootname $::env(OUTPUT_DB)].spef
 report_corner_slack "after the change"
+report_port_registers "after the change"
 check_slvt_share
 report_hold_cells
 report_design_area
