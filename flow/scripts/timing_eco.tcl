@@ -312,6 +312,81 @@ proc scan_hop_pass { margin other_margin } {
 }
 puts "scan hop swaps: [scan_hop_pass $hold_margin $setup_margin]"
 
+# launching clock cells
+# a hold miss that neither a data cell nor the launching scan cell can take, such as a scan
+# hop from one clock gate's branch into another's, takes a slower variant of a clock cell above
+# its launching register that the capturing register does not share, the leaf first. After the
+# routed repair of 81e6ebd, skid_point[36] launched into head_point[34]/SI at -2.5 ps at FF,
+# with the skid branch 28 ps ahead of the head branch, and the scan hop pass kept no swap of
+# the skid register. Such a swap makes every register below the cell later, so it stays only
+# when the endpoint gains, the design's worst hold at FF and worst setup at SS stay at their
+# margins (or at their slack before, where that was already under), the total negative hold
+# slack does not grow, and the cell's output slew stays within the clock balance's limit.
+proc hold_tns { } {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]
+}
+
+proc launch_clock_pass { margin other_margin } {
+  set swaps 0
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if { [$start is_top_level_port] || [$end is_top_level_port] } {
+      continue
+    }
+    lappend misses [list [get_full_name $end] [sta::sta_to_db_inst [$start instance]] \
+                      [sta::sta_to_db_inst [$end instance]]]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint launch capture
+    set launch_clock [clock_input $launch]
+    set capture_clock [clock_input $capture]
+    if { $launch_clock eq "NULL" || $capture_clock eq "NULL" } {
+      puts [format "no clock swap for %s at %.1f ps: a register without a clock pin" $endpoint \
+              [pin_slack $endpoint min]]
+      continue
+    }
+    set shared [lmap instance [clock_cells_above $capture_clock] { $instance getName }]
+    foreach instance [clock_cells_above $launch_clock] {
+      set before [pin_slack $endpoint min]
+      if { $before >= $margin } {
+        break
+      }
+      if { [$instance getName] in $shared } {
+        break
+      }
+      set master [clock_vt_master $instance -1]
+      if { $master eq "NULL" } {
+        continue
+      }
+      set old_master [$instance getMaster]
+      set hold_before [worst_slack fast min]
+      set tns_before [hold_tns]
+      set setup_before [worst_slack slow max]
+      $instance swapMaster $master
+      set output [clock_output $instance]
+      if { [pin_slack $endpoint min] > $before + 0.05
+           && [worst_slack fast min] >= min($margin, $hold_before)
+           && [hold_tns] >= $tns_before
+           && [worst_slack slow max] >= min($other_margin, $setup_before)
+           && $output ne "NULL" && [worst_net_slew $output] <= $clock_balance::slew_limit } {
+        puts [format "clock swap %s %s -> %s: %s %.1f -> %.1f ps" [$instance getName] \
+                [$old_master getName] [$master getName] $endpoint $before [pin_slack $endpoint min]]
+        incr swaps
+      } else {
+        $instance swapMaster $old_master
+      }
+    }
+    if { [pin_slack $endpoint min] < 0 } {
+      puts [format "no clock swap left for %s at %.1f ps" $endpoint [pin_slack $endpoint min]]
+    }
+  }
+  return $swaps
+}
+puts "launching clock swaps: [launch_clock_pass $hold_margin $setup_margin]"
+
 # every change is a threshold swap of one cell
 set changed 0
 foreach instance [$block getInsts] {
