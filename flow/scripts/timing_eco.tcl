@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # repair met by some tens of picoseconds. The misses left after it are repaired here without
 # metal: the kit's L, R and SL variants of a cell share every pin and obstruction shape and
 # differ only in the threshold implant layer, so a swap leaves every wire and via where it was
-# and every net's extracted parasitics as they were. No cell moves and no net is rerouted.
+# and every net's extracted parasitics as they were. No cell moves and no net is rerouted, but
+# for the repeaters that register clock pins over the slew limit take first, below.
 # Setup misses take faster variants on the failing path, hold misses slower ones, and each swap
 # is kept only when its own path gains and no path through the cell falls below the margins.
 
@@ -244,6 +245,137 @@ proc slew_pass { limit margin hold_margin } {
   return $swaps
 }
 
+# clock pins over the slew limit
+# a port stage that the clock tree stage placed beside its level's driver drives a long wire
+# to its register, and the wire's resistance, not the stage, sets the slew there. In the build
+# of 81e6ebd, clkbuf_port_257 (BUFx24) left 14.1 ps at its output and, over 16.9 fF of wire,
+# 75.5 ps at SS at the clock pin of front/point_input/backlog[1] (73.8 ps at TT in sign-off,
+# against its 60 ps). A stronger stage gains nothing there. So the register clock pins over the
+# clock balance's limit of 55 ps at SS get a repeater beside them, one for the pins of each
+# net, and only the nets that change are routed again, around every other wire.
+proc clock_pins_over { limit } {
+  set block [ord::get_db_block]
+  set over {}
+  foreach port {clk apb_clk} {
+    foreach iterm [registers_below [[$block findBTerm $port] getNet]] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { [get_property $pin slew_max] > $limit } {
+        dict lappend over [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  return $over
+}
+
+proc add_clock_repeaters { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters {}
+  set nets {}
+  dict for { net_name iterms } [clock_pins_over $limit] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend pins $pin
+      puts [format "clock pin %s at %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+    set x [expr { $sum_x / double([llength $iterms]) / $dbu }]
+    set y [expr { $sum_y / double([llength $iterms]) / $dbu }]
+    set index [expr { [llength $repeaters] + 1 }]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] \
+      -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index
+    # the buffer is found as the new driver of the pins, whatever name the tool gives it
+    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+    if { $driver eq "NULL" || [$driver getInst] eq [[[$block findNet $net_name] getFirstOutput] getInst] } {
+      error "no repeater was placed on $net_name"
+    }
+    set repeater [$driver getInst]
+    set output [clock_output_net $repeater]
+    $output setSigType CLOCK
+    lappend repeaters $repeater
+    lappend nets $net_name [$output getName]
+  }
+  return [list $repeaters $nets]
+}
+
+# the net on a repeater's output, which has no clock type yet
+proc clock_output_net { instance } {
+  foreach iterm [$instance getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  error "[$instance getName] drives no net"
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+global_route -start_incremental
+lassign [add_clock_repeaters 55.0] repeaters repeated_nets
+puts "clock repeaters: [llength $repeaters]"
+if { [llength $repeaters] > 0 } {
+  # only the repeaters move while the placer runs
+  set locked {}
+  foreach instance [$block getInsts] {
+    if { [$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters $instance] < 0 } {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  foreach name $repeated_nets {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+if { [llength $repeaters] > 0 } {
+  set drc_report [file join $::env(REPORTS_DIR) clock_repeaters_drc.rpt]
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "router violations after the clock repeaters: $violations"
+  if { $violations > 0 } {
+    write_db [file rootname $::env(OUTPUT_DB)]_unclean.odb
+    error "$violations violations left by the router"
+  }
+}
+set fillers {}
+foreach flavor {L R SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${master}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+
+# the repeaters' nets are estimated from placement, and the others keep their extraction
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_spef
+}
+read_constraints func
+report_corner_slack "after the clock repeaters"
+foreach repeater $repeaters {
+  foreach iterm [[clock_output_net $repeater] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      puts [format "clock pin %s behind %s at %.1f ps" $name [$repeater getName] \
+              [get_property [get_pins $name] slew_max]]
+    }
+  }
+}
+
 set masters_before {}
 foreach instance [$block getInsts] {
   dict set masters_before [$instance getName] [[$instance getMaster] getName]
@@ -386,6 +518,13 @@ proc launch_clock_pass { margin other_margin } {
   return $swaps
 }
 puts "launching clock swaps: [launch_clock_pass $hold_margin $setup_margin]"
+
+# with bist_mode free, as for the hold swaps above. In the build of 81e6ebd a collar's read
+# register launched into row_half[1].memory/high_half/ren_in at -2.6 ps at FF in bist mode
+# (sign-off), where the routed repair had left 5.7 ps before its reroute.
+unset_case_analysis [get_ports bist_mode]
+puts "launching clock swaps with bist_mode free: [launch_clock_pass $hold_margin $setup_margin]"
+read_constraints func
 
 # every change is a threshold swap of one cell
 set changed 0
