@@ -250,9 +250,12 @@ proc slew_pass { limit margin hold_margin } {
 # to its register, and the wire's resistance, not the stage, sets the slew there. In the build
 # of 81e6ebd, clkbuf_port_257 (BUFx24) left 14.1 ps at its output and, over 16.9 fF of wire,
 # 75.5 ps at SS at the clock pin of front/point_input/backlog[1] (73.8 ps at TT in sign-off,
-# against its 60 ps). A stronger stage gains nothing there. So the register clock pins over the
-# clock balance's limit of 55 ps at SS get a repeater beside them, one for the pins of each
-# net, and only the nets that change are routed again, around every other wire.
+# against its 60 ps). A stronger stage gains nothing there. So the register clock pins over
+# 65 ps at SS get a repeater beside them, one for the pins of each net, and only the nets that
+# change are routed again, around every other wire. In that build the pins at 62.4 ps and
+# below at SS stayed within 60 ps at TT, and those at 72.8 ps and above did not. A repeater
+# makes its registers about 13 ps later: with a limit of 55 ps it took sum_x/rounded[26] to
+# -7.3 ps of hold at FF (build of 01e8952).
 proc clock_pins_over { limit } {
   set block [ord::get_db_block]
   set over {}
@@ -314,10 +317,19 @@ proc clock_output_net { instance } {
   error "[$instance getName] drives no net"
 }
 
+# the resizer estimates the nets that the repeaters change from placement and keeps the
+# extraction of the others. Read again after the change, the extraction gave the changed
+# stage nets their old wiring to the registers, and the timing below missed the repeaters'
+# delay (build of 01e8952).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_spef
+}
+read_constraints func
 set_routing_layers -signal M2-M7 -clock M4-M7
 remove_fillers
 global_route -start_incremental
-lassign [add_clock_repeaters 55.0] repeaters repeated_nets
+lassign [add_clock_repeaters 65.0] repeaters repeated_nets
 puts "clock repeaters: [llength $repeaters]"
 if { [llength $repeaters] > 0 } {
   # only the repeaters move while the placer runs
@@ -359,12 +371,6 @@ foreach flavor {L R SL} {
 filler_placement $fillers
 global_connect
 
-# the repeaters' nets are estimated from placement, and the others keep their extraction
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $input_spef
-}
-read_constraints func
 report_corner_slack "after the clock repeaters"
 foreach repeater $repeaters {
   foreach iterm [[clock_output_net $repeater] getITerms] {
@@ -460,15 +466,19 @@ proc hold_tns { } {
 
 proc launch_clock_pass { margin other_margin } {
   set swaps 0
+  # each endpoint's worst path from a register: with bist_mode free, the worst path into a
+  # macro's read enable starts at the bist_mode port, which sign-off holds constant
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                      -endpoint_path_count 10 -slack_max 0 -sort_by_slack] {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
-    if { [$start is_top_level_port] || [$end is_top_level_port] } {
+    set name [get_full_name $end]
+    if { [$start is_top_level_port] || [$end is_top_level_port]
+         || [lsearch -exact -index 0 $misses $name] >= 0 } {
       continue
     }
-    lappend misses [list [get_full_name $end] [sta::sta_to_db_inst [$start instance]] \
+    lappend misses [list $name [sta::sta_to_db_inst [$start instance]] \
                       [sta::sta_to_db_inst [$end instance]]]
   }
   foreach miss $misses {
