@@ -320,15 +320,16 @@ proc clock_output_net { instance } {
 # the resizer estimates the nets that the repeaters change from placement and keeps the
 # extraction of the others. Read again after the change, the extraction gave the changed
 # stage nets their old wiring to the registers, and the timing below missed the repeaters'
-# delay (build of 01e8952).
+# delay (build of 01e8952). The estimate follows the start of the incremental routing, since
+# the other way round the resizer stops on EST-0104.
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $input_spef
 }
 read_constraints func
-set_routing_layers -signal M2-M7 -clock M4-M7
-remove_fillers
-global_route -start_incremental
 lassign [add_clock_repeaters 65.0] repeaters repeated_nets
 puts "clock repeaters: [llength $repeaters]"
 if { [llength $repeaters] > 0 } {
