@@ -343,3 +343,182 @@ Hold cells by ``tools/hold_cells.tcl`` on the final database: 1,727 (1,293 logic
 against 1,918 in the build of 65174da. The sign-off run's skew figure reads 62.1 ps and the mean insertion 311.2 ps at
 SS; clock power rose from 6.74 to 9.23 mW, which was not traced. ``signoff run --release`` was not run, since the
 sign-off run failed, and the ECO trial was not run on this base. All three misses are listed in signoff/pending.
+
+Build of 53941af
+----------------
+
+The build of 6967dac was carried on from its routed database: the routed repair and the last stage ran again at
+later commits, each in a clean clone with the build folder of the run before it copied in, so that only the stages
+whose inputs had changed ran.
+
+Stages of the routed port balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both misses of the build of 6967dac come from the stages that the routed repair's port balance added. Measured on
+the routed database before the repair, every port register stood within 39.2 ps of its clock's mean arrival at SS
+(the specification's limit is 47.15 ps), but 260 stood beyond half the limit, and the balance gave 259 of them a
+stage of their own in its first round and 7 in its second. A stage added there is timed on a placement estimate of
+its own net until the reroute builds it. Hold at FF on the endpoints within 50 ps before the reroute, on the flow's
+extraction of the database before the reroute and after it (func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Mean change (ps)
+     - Worst change (ps)
+   * - point input, register on a new stage
+     - 129
+     - -11.9
+     - -32.2 (``head_valid/D``); ``head_point[7]/D`` -26.1, from 15.4 to -10.7
+   * - triangle output, register on a new stage
+     - 337
+     - -4.2
+     - -13.1
+   * - every other endpoint
+     - 14,726
+     - +0.2 (standard deviation 3.4)
+     - -31.3 (a patch table write data pin, which the routed repair holds to 25 ps)
+
+The seven clock pins over 60 ps at TT are the seven registers of the second round. Each had been given a stage in
+the first round from a level far up the tree, placed beside that level's driver, and the second round hung another
+stage behind it at the same place. ``front/point_input/backlog[2]`` stands at (34.3, 10.5) um, and its stages
+``clkbuf_port_489`` and ``clkbuf_port_552`` at (96.4, 54.3) um; at SS the second stage's output slew is 34.8 ps and
+the wire of 16.2 fF takes it to 76.9 ps at the register (71.3 ps at TT in sign-off). The balance's own sizing had
+read that net on a placement estimate. The routed balance of the build of 65174da had added 6 stages. Without the
+266, the clock network of the build of c6dc8bb draws 8.00 mW at TT, against 9.23 mW in the build of 6967dac and
+6.74 mW in that of 65174da.
+
+Commit 81e6ebd takes the balance out of the routed repair: that stage now only measures the port registers, before
+the change and after the reroute. The clock tree stage still balances them on placement estimates.
+
+Routed repair of 81e6ebd
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder of the build of 6967dac was copied into a clean clone of 81e6ebd, whose stage inputs through
+detailed routing are those of 6967dac, so ``make signoff SIGNOFF_FLAGS=--record`` started at the routed repair. That
+stage measured the port registers at 39.2 ps from the mean before the change (``triangle_data[452]``, early) and 39.6
+ps after the reroute (``second_weight_e1[15]``), split the same three nets, kept every endpoint of the point input at
+10 ps of hold or more before the reroute (``head_point[7]/D`` at 30.2 ps, against 15.4 ps with its stage), and
+routed with no violation:
+
+.. code-block:: text
+
+   after the change slow setup worst slack 4.2 ps
+   after the change fast hold worst slack -2.5 ps
+   port registers after the change: 1011, the worst front/evaluator/second_weight_e1\[15\]$_SDFF_PN0_ at -39.6 ps from its clock's mean
+   hold cells: 1725
+
+The sign-off run of this build gave SIGNOFF OPEN with 26 checks passed; ``slack`` and ``clocks`` stayed open:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002531 ns (at least 0), front/point_input/skid_point[36]$_DFF_P_/QN to front/point_input/head_point[34]$_DFF_P_/SI; 1 of 18848 endpoints miss, by 0.002531 ns in all
+   fail hold/bist/FF: -0.002567 ns (at least 0), row_half[1].memory/collar/macro_read$_SDFF_PP0_/QN to row_half[1].memory/high_half/ren_in; 2 of 19105 endpoints miss, by 0.005098 ns in all
+   fail slew/func/TT: 73.816 ps (at most 60), front/point_input/backlog[1]$_SDFF_PP0_/CLK; 3 of 8705 pins over
+
+The hold misses of the head registers' data pins and the clock slew of the second-round stages are gone, port skew
+is 36.7 ps, and the own checks passed. The hop ``skid_point[36]`` to ``head_point[34]/SI`` had 16.5 ps before the
+reroute and -2.5 ps after it. The skid registers' branch leads the head registers' by 28 ps at FF, the path has no
+combinational cell, and the last stage's scan hop pass kept no swap of the skid register. Commit c6dc8bb adds a pass
+to the last stage that tries slower variants of the clock cells above the launching register that the capturing one
+does not share, leaf first, under the swaps' own conditions and with the total negative hold slack not growing. It
+swapped the skid leaf, the skid tree's root buffer and the skid clock gate to their R variants (-2.5 to +7.2 ps on
+the hop), and the worst hold at FF in the flow's measure became +2.4 ps, with setup at SS unchanged at +10.1 ps.
+
+Sign-off of c6dc8bb
+~~~~~~~~~~~~~~~~~~~
+
+The build folder was copied once more into a clean clone of c6dc8bb, and ``make signoff SIGNOFF_FLAGS=--record``
+ran the last stage, the views, the sign-off command and the own checks (1 hour 49 minutes):
+
+.. code-block:: text
+
+   layout to final stream passed
+   hand-off views passed
+   sign-off command gave SIGNOFF OPEN tessellator_backend (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   own checks passed
+
+.. code-block:: text
+
+   fail hold/bist/FF: -0.002567 ns (at least 0), row_half[1].memory/collar/macro_read$_SDFF_PP0_/QN to row_half[1].memory/high_half/ren_in; 1 of 19105 endpoints miss, by 0.002567 ns in all
+   fail slew/func/TT: 73.816 ps (at most 60), front/point_input/backlog[1]$_SDFF_PP0_/CLK; 3 of 8705 pins over
+
+The point input's hold miss is closed: func and shift pass at every corner (+2.7 ps and +2.4 ps at FF), and port
+skew is 36.9 ps at its worst corner. Two misses stay. In bist mode a collar's read register misses hold by 2.6 ps
+into the read enable of ``row_half[1]``'s high macro, where the routed repair had left 5.7 ps before its reroute.
+Clock slew at TT is 73.8 ps on three register clock pins (``backlog[1]``, ``sum_x/tie`` and ``sum_x/rounded[0]``),
+each on the clock tree stage's own port stage or leaf: ``clkbuf_port_257``, a BUFx24 beside its level's driver, leaves
+14.1 ps at its output and 75.5 ps at SS at the pin, over 16.9 fF of wire, so the wire's resistance sets the slew.
+Against the build of 6967dac: setup +10.1 ps, clock power 8.00 mW (9.23 mW), total power 190.90 mW (192.12 mW),
+cell area 10,801.9 um2, wire 499,642 um, the sign-off run's skew figure 71.8 ps (62.1 ps) and mean insertion 308.4 ps
+at SS. The routed stages of the build of 6967dac had moved 266 port registers toward the mean, and without them
+the skew figure rose.
+
+Clock pin repeaters
+~~~~~~~~~~~~~~~~~~~
+
+Commit 01e8952 gives the last stage a step ahead of its swaps: each register clock pin over a set slew at SS gets a
+repeater (BUFx12) beside it, one for the pins of each net, the repeaters alone are legalized, and only the changed
+nets are routed again, around every other wire. It also runs the launching clock pass with bist_mode free. At a
+limit of 55 ps it placed four repeaters for seven pins (``backlog[0]`` and ``[1]``, ``sum_x/tie``,
+``sum_x/rounded[0]`` and ``[26]``, ``sum_y/tie`` and ``sum_y/rounded[0]``), and the router left no violation after
+two passes (38 violations after the first). The final extraction then read hold at FF -7.3 ps on
+``sum_x/rounded[26]/D``, whose clock the repeater made about 13 ps later (``clock_repeater_217625``, 29.2 ps at FF).
+The swaps had not seen it: they ran on the routed repair's extraction, read again after the change, which still
+gave the stage nets their wiring to the registers. The launching clock pass with bist_mode free also did nothing for
+``ren_in``, since the worst path into it then starts at the ``bist_mode`` port, which the pass leaves out.
+
+Commit a8bf5fd lets the resizer estimate the changed nets, puts repeaters only on pins over 65 ps at SS (in sign-off
+of c6dc8bb the pins at 62.4 ps and below at SS stayed within 60 ps at TT, and those at 72.8 ps and above did not),
+and takes each endpoint's worst path from a register in the launching clock pass.
+
+With the estimate started after the incremental routing (commit 53941af), the last stage ran through on the routed
+repair's database of 81e6ebd's build. Two repeaters took the three pins over 65 ps at SS (``sum_x/tie`` and
+``sum_x/rounded[0]`` at 72.8 ps, ``backlog[1]`` at 76.2 ps) to 14.9 and 14.0 ps on the estimate, and the router
+left no violation after two passes (10 after the first). The clock balance then measured the registers' spread at
+91.5 ps, with the ``sum_x`` pair late behind its repeater, and took it back to 69.4 ps, the first swap being that
+repeater's SL variant. The launching clock pass closed ``head_point[34]/SI`` as before (+7.2 ps), and found no swap
+for ``ren_in``:
+
+.. code-block:: text
+
+   no clock swap left for row_half[1].memory/high_half/ren_in at -2.9 ps
+   after the swaps slow setup worst slack 10.1 ps
+   after the swaps fast hold worst slack 2.4 ps
+   hold cells: 1725
+
+Sign-off of 53941af
+~~~~~~~~~~~~~~~~~~~
+
+The build folder of c6dc8bb's build was copied into a clean clone of 53941af, and the last stage was run alone
+(``make build/tessellator_backend/6_final.odb``). The steps that ``make signoff`` runs after it were then run by hand
+side by side, with the same commands: the stream, the views with their read-back, scan chain list and pictures, the
+sign-off command with ``--record``, and the own checks.
+
+.. code-block:: text
+
+   layout to final stream passed
+   hand-off views passed
+   sign-off command gave SIGNOFF FAIL tessellator_backend (not signed off): 26 passed; failed: clocks; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   own checks passed
+
+.. code-block:: text
+
+   OPEN  slack        53 of 54 items passed, 730 s
+           fail hold/bist/FF: -0.002567 ns (at least 0), row_half[1].memory/collar/macro_read$_SDFF_PP0_/QN to row_half[1].memory/high_half/ren_in; 1 of 19105 endpoints miss, by 0.002567 ns in all
+   FAIL  clocks       24 of 25 items passed, 1394 s
+           fail pending/slew/*: nothing fails under the pending row tessellator_backend:clocks:slew/*: remove the row
+
+The clock slew miss is closed: 56.6 ps at TT at its worst (``backlog[0]``), no pin over 60 ps, and ``clocks`` fails
+only because its pending row no longer fails; that row is removed. Hold passes in func and shift at every corner
+(+2.7 and +2.9 ps at FF) and in bist at SS and TT; in bist at FF the collar read register of ``row_half[1]`` misses
+by 2.6 ps into its high macro's read enable, as in the builds of 81e6ebd and c6dc8bb. That miss stays open. Setup at
+SS is +10.1 ps, port skew 36.8 ps at SS, mean insertion 308.4 ps, IR drop 1.94%, power 190.91 mW at TT (8.01 mW in
+the clock network), cell area 10,802.4 um2 and wire 499,647 um. The sign-off run's skew figure reads 76.3 ps, against
+71.8 ps in the build of c6dc8bb and 62.1 ps in that of 6967dac; the clock balance had read 91.5 ps of spread before
+its swaps, with the ``sum_x`` registers late behind their repeater. Every other
+check passed, ``bench`` (2,579 BIST cycles, throughput 0.9891), ``equiv``, ``gatesim``, ``mutants``, ``drc`` and
+``lvs`` among them, and so did the own checks, the spare report and the views' read-back. The steps after the last
+stage took 31 minutes side by side. ``signoff run --release`` was not run, and the ECO trial was not run on this base.

@@ -478,3 +478,57 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 5 passed, 0 failed, 30 min, beside the build
      - Release 1.2 candidate
+   * - 81e6ebd
+     - build folder of 6967dac copied into a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` from the routed repair
+     - +10.1 (SS)
+     - 0.0
+     - -2.5 (FF, func and shift, ``head_point[34]/SI``); -2.6 (FF, bist)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF OPEN, 26 passed; slack: hold at FF; clocks: slew 73.8 ps at TT on 3 pins; port skew 36.7 ps; routed repair adds no port stage, port registers 39.2 ps from the mean before it and 39.6 ps after the reroute (flow); own checks passed
+     - Release 1.2 candidate, Routed repair of 81e6ebd
+   * - c6dc8bb
+     - build folder of 81e6ebd copied into a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` from the last stage (1 h 49 min)
+     - +10.1 (SS)
+     - 0.0
+     - -2.6 (FF, bist); +2.7 (FF, func); +2.4 (FF, shift)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF OPEN, 26 passed; slack: hold in bist on ``row_half[1].memory/high_half/ren_in``; clocks: slew 73.8 ps at TT on 3 pins; port skew 36.9 ps; skew figure 71.8 ps; 1,725 hold cells; 10,801.9 um2; own checks passed
+     - Release 1.2 candidate, Sign-off of c6dc8bb
+   * - 01e8952
+     - the last stage alone on the routed repair's database of c6dc8bb's build
+     - +10.0 (SS, flow)
+     - -
+     - -7.3 (FF, flow)
+     - -
+     - 0 (router, after the repeaters)
+     - 4 repeaters on 7 clock pins over 55 ps at SS; hold miss on ``sum_x/rounded[26]/D`` behind a repeater; not signed off
+     - Release 1.2 candidate, Clock pin repeaters
+   * - a8bf5fd
+     - the last stage alone, as above
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped at the first repeater on EST-0104 (inconsistent parasitics state), with the estimate ahead of the incremental routing's start
+     - Release 1.2 candidate, Clock pin repeaters
+   * - 53941af
+     - build folder of c6dc8bb's build copied into a clean clone, the last stage alone, then the steps of ``make signoff`` after it by hand, side by side (31 min)
+     - +10.1 (SS)
+     - 0.0
+     - -2.6 (FF, bist); +2.7 (FF, func); +2.9 (FF, shift)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF FAIL, 26 passed; slack open on hold in bist on ``row_half[1].memory/high_half/ren_in``; clocks only on its pending row (clock slew 56.6 ps at TT); 2 clock repeaters; port skew 36.8 ps; skew figure 76.3 ps; 1,725 hold cells; 10,802.4 um2; own checks and read-back passed
+     - Release 1.2 candidate, Sign-off of 53941af
+   * - a8bf5fd
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, 21 min, beside the build
+     - Release 1.2 candidate

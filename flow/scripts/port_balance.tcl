@@ -1,6 +1,6 @@
 # Clock arrival helpers, and the balance of the port registers against their clock's mean
-# arrival. Sourced by the clock tree stage, on placement parasitics, and by the routed repair
-# stage, on extracted ones. The sourcing script defines refresh_parasitics.
+# arrival. Sourced by the clock tree stage, which balances on placement parasitics and defines
+# refresh_parasitics, and by the routed repair stage, which only measures on extracted ones.
 
 # odb escapes the brackets of instance names, which the timer's patterns then read literally
 proc clock_arrival { iterm } {
@@ -62,8 +62,8 @@ proc is_clock_buffer { instance } {
 # a collar's clock gate, can still stand 50 ps from the mean. The registers on port paths are
 # found in the func mode and, with bist_mode free, in the bist mode. The test ports are held
 # by case analysis there and are left out. The scan inputs and outputs stay, since the chain
-# ends are timed in func mode too. The chains take their final order only after the tree, so
-# their ends are balanced in the routed stage.
+# ends are timed in func mode too. The chains take their final order after the tree's
+# balance, so their ends are only measured, in the routed stage.
 proc port_registers { } {
   set registers {}
   set skipped {clk apb_clk scan_enable test_mode bist_mode}

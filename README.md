@@ -21,12 +21,16 @@ global-route congestion map is `runs/congestion.png`.
 Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
 alone after the base layers are built, and software can tell a metal revision from the base. It also mends six
 function faults at the resets, the offset, the BIST register, the BIST rerun and the latency credit, derates the macros' setup checks
-at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. A clean clone with an empty build
-folder, built by one `make signoff SIGNOFF_FLAGS=--record` at the stage inputs of commit 6967dac, gave **SIGNOFF
-FAIL** with 25 checks passed. The data slew miss of the build of 65174da is closed (worst data slew 310.1 ps in the
-flow's measure), but hold at FF misses by 9.2 ps on the point input's head registers and clock slew at TT reads
-71.3 ps on seven point-input registers. Release 1.2 is therefore **not signed off**, and signoff/pending lists what
-stays open (*Release 1.2 candidate*, Build of 6967dac and Sign-off of 6967dac, `runs/release_1_2.rst`).
+at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. The layout at hand is the
+build of commit 53941af: its stages through detailed routing come from a clean clone of 6967dac with an empty build
+folder, and the routed repair and the last stage ran again at 81e6ebd and 53941af, each in a clean clone with the
+build folder before it copied in, since only their inputs changed. Its sign-off run gave **SIGNOFF FAIL** with 26 checks passed, `clocks` failing only on its stale pending row.
+The misses of the build of 6967dac are closed: the point input's hold, which stages added by the routed repair's port
+balance had caused, and the clock slew, which those stages and then three long port-stage wires of the clock tree
+stage had set and which a repeater beside each such pin now keeps within 60 ps at TT. One miss stays:
+hold at FF in bist mode misses by 2.6 ps on one macro pin, the read enable of `row_half[1]`'s high macro. Release
+1.2 is therefore **not signed off**, and signoff/pending lists what stays open (*Release 1.2 candidate*, Build of
+53941af, `runs/release_1_2.rst`).
 
 Function, in commits 4831628 and ba9030c, with a bench check for each fault that fails before it (*Function faults
 mended in release 1.2*, `runs/function_faults.rst`):
@@ -51,7 +55,14 @@ Layout and sign-off settings:
   mostly from the wire, behind a buffer of their own before it reroutes the design, since the reroute raised such
   slews by up to 35%;
 * the port balance sizes each new stage until its register's clock slew is within 60 ps at SS, measures every port
-  register before adding stages, and hangs at most 16 stages on one level in a round;
+  register before adding stages, and hangs at most 16 stages on one level in a round. It runs in the clock tree
+  stage only: the routed repair measures the port registers and adds no stage, since a stage added there is timed on
+  a placement estimate until the reroute, which took up to 32 ps of hold from the point input's registers on such
+  stages (commit 81e6ebd);
+* the last stage puts a repeater beside each register clock pin over 65 ps of clock slew at SS and routes only the
+  changed nets, since a port stage far from its register leaves a wire whose resistance sets the slew; and a hold
+  miss that no data cell or launching scan cell can take takes a slower variant of a clock cell above the launching
+  register that the capturing one does not share (commits c6dc8bb to 53941af);
 * the clock tree's gate balance runs until no gate moves, up to 20 rounds, and a gate that a move takes across its
   target stays. With eight rounds the patch input's descriptor branch was left 33 ps late;
 * the low byte of ID is the metal revision, 0 in the base, from tie-high and tie-low pairs beside the APB block
@@ -64,36 +75,37 @@ Layout and sign-off settings:
   slack passed (*Metal-only ECO trial*, `runs/eco_trial.rst`). The ECO configuration now plants its database faults in
   the ECO's own database.
 
-The build of 6967dac (the mended RTL, the routed repair's net split) against the targets, each from its sign-off run
-or, where named, the project's scripts and the flow's own reports on the same database. Figures that touch the macros
-rest on their typical-only views and are estimates.
+The build of 53941af against the targets, each from its sign-off run or, where named, the project's scripts and the
+flow's own reports on the same database. Figures that touch the macros rest on their typical-only views and are
+estimates.
 
-| target | measured, build of 6967dac | result |
+| target | measured, build of 53941af | result |
 |---|---|---|
-| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 25 checks passed; `slack` fails on hold, `clocks` on clock slew; `electrical` fails only on its pending row, since the slew miss of 65174da is closed | missed |
-| setup at SS at least 0, hold at FF at least 0 in every mode | +10.7 ps; -9.2 ps at FF in func, bist and shift (39 to 40 endpoints, all in `front/point_input`), -1.7 ps at TT | hold missed |
-| port skew within 47.15 ps | 26.2 ps at SS | met |
-| `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 62.1 ps (one figure, no corner given), mean insertion 311.2 ps at SS | skew missed; insertion met |
-| clock slew at most 60 ps | 71.3 ps at TT (7 pins in `front/point_input`) | missed |
+| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 26 checks passed; `slack` open on hold in bist at FF; `clocks` fails only on its pending row, whose miss is closed | missed |
+| setup at SS at least 0, hold at FF at least 0 in every mode | +10.1 ps; hold at FF +2.7 ps in func, +2.9 ps in shift, -2.6 ps in bist (1 endpoint, `row_half[1].memory/high_half/ren_in`) | hold missed in bist |
+| port skew within 47.15 ps | 36.8 ps at SS | met |
+| `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 76.3 ps (one figure, no corner given), mean insertion 308.4 ps at SS | skew missed; insertion met |
+| clock slew at most 60 ps | 56.6 ps at TT | met |
 | IR drop at most 2.5% | 1.94% | met |
-| SLVT at most 35% | 0.7% (538 of 72,745 cells, the flow's count) | met |
+| SLVT at most 35% | 0.7% (519 of 77,729 standard cells, the own check's count) | met |
 | own checks and the views' read-back | passed, `make bench-edge-units` among them (every run with one and with three units) | met |
-| overflow 0 at global route | 0 | met |
-| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,727 (1,293 logic, 415 scan SI, 19 collar mux inputs) | 1,915 met; 1,500 missed |
-| standard-cell area within 2% of 10,578 um2, spares apart | 10,693.9 um2 (+1.10%) | met |
+| overflow 0 at global route | 0 (build of 6967dac, whose global route this build keeps) | met |
+| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,725 (1,307 logic, 399 scan SI, 19 collar mux inputs) | 1,915 met; 1,500 missed |
+| standard-cell area within 2% of 10,578 um2, spares apart | 10,645.5 um2 (+0.64%) | met |
 | spares within 20 um, 1 to 2% of the area | 18.9 um, 1.47% (156.9 um2), none changed | met |
-| wire length within 2% of 493,070 um | 500,119 um (+1.4%) | met |
-| power at TT within 2% of 189.34 mW | 192.12 mW (+1.5%), of it 9.23 mW in the clock network (6.74 mW in the build of 65174da) | met |
+| wire length within 2% of 493,070 um | 499,647 um (+1.3%) | met |
+| power at TT within 2% of 189.34 mW | 190.91 mW (+0.8%), of it 8.01 mW in the clock network (9.23 mW in the build of 6967dac, 6.74 mW in that of 65174da) | met |
 
 The function figures of this build's bench are those of release 1.2: throughput 0.9891, a BIST test of 2,579 cycles.
 
-Open: hold at FF and TT on the point input's head registers, which the routed repair's reroute moved by up to 26 ps
-after its hold repair; the clock slew at the point input; the hold cells against 1,500; the sign-off skew figure;
-the per-register port stages of the patch input's descriptor branch and of the point input's head registers, where
-one stage for the branch would serve; `signoff run --release`, which was not run since the sign-off run failed; the
-ECO trial on the new base, which has not run (its last run, on the base of 65174da, is in *Metal-only ECO trial*,
-`runs/eco_trial.rst`); the clock trace, which on the build of 65174da found one leaf clock buffer without a load,
-has not run on this build. A CI dry run of 6967dac with an empty HOME passed 5 of 5 in 30 minutes, beside the build.
+Open: hold at FF in bist on `row_half[1]`'s high macro's read enable (-2.6 ps); the hold cells against 1,500; the
+sign-off skew figure, which rose from 62.1 to 76.3 ps once the routed repair stopped adding port stages and the
+repeaters made their registers later; the per-register port stages of the clock tree stage; `signoff run
+--release`, which was not run since the sign-off run failed and the layout is not a clean build from an empty
+folder at one commit; the ECO trial on the new base, which has not run (its last run, on the base of 65174da, is in
+*Metal-only ECO trial*, `runs/eco_trial.rst`); the clock trace, which has not run on this build. The build of 6967dac,
+whose stages this build keeps through detailed routing, and its sign-off are in *Release 1.2 candidate*. A CI dry run
+of a8bf5fd with an empty HOME passed 5 of 5 in 21 minutes, beside the build.
 
 ## Release 1.1
 
