@@ -125,7 +125,7 @@ ci:
 	cat $(CI)/*.verdict
 	@passed=$$(cat $(CI)/*.verdict | grep -c ' passed$$' || true); \
 	  failed=$$(cat $(CI)/*.verdict | grep -c ' failed$$' || true); \
-	  test $$(cat $(CI)/*.verdict | wc -l) -eq 5 || failed=$$((failed + 1)); \
+	  test $$(cat $(CI)/*.verdict | wc -l) -eq 6 || failed=$$((failed + 1)); \
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
@@ -136,6 +136,9 @@ ci-function:
 	if $(MAKE) bench-edge-units BENCH_UNITS_WORK=$(CI); \
 	  then echo "bench with 1 and 3 edge setup units passed" > $(CI)/edge_units.verdict; \
 	  else echo "bench with 1 and 3 edge setup units failed" > $(CI)/edge_units.verdict; fi
+	if python3 tools/four_state_sim.py --work $(CI)/four_state; \
+	  then echo "four-state simulation passed" > $(CI)/four_state.verdict; \
+	  else echo "four-state simulation failed" > $(CI)/four_state.verdict; fi
 
 ci-layout:
 	if $(MAKE) flow-ci BUILD=$(CI)/flow NUM_CORES=8; \

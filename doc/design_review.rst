@@ -59,7 +59,10 @@ First review
        and the record being written is forwarded into L2.
      - reuse run, two keys of one set at the write distance and a repeated key at the retirement distance. The
        macro models return unknown data for a read of the address written at the same edge, so a missing forward
-       shows as a wrong vertex. The bench cannot see inside the block, so there is no assertion on the bank pins.
+       of the record shows as a wrong vertex. A missing address compare shows only in four-state simulation, where
+       that data stays unknown: the four-state run reads such a set while its valid bit is on from an older record,
+       for the key being written and for another key of the set, and requires every triangle known and equal to the
+       model's. The bench cannot see inside the block, so there is no assertion on the bank pins.
    * - R5
      - high
      - An APB reset alone after an odd number of offset writes leaves a toggle pair out of step, so the core's offset

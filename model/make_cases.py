@@ -321,6 +321,51 @@ def reuse_case():
     return case
 
 
+# four-state run: a set read in the cycle that it is written while its valid bit is on from an older record, in
+# both orders. A key is written over a colliding key's record and read again while its own write is in W1; then a
+# fresh colliding key is written over that key's record, and the key is read while that write is in W1. The
+# distances run around the six cycles from L1 to W1. The macro defines no read data in that cycle, and the four-state
+# simulation keeps it unknown, so any use of it reaches the triangle ports as unknown bits.
+def held_set_hazards(rng):
+    keys = []
+    for distance in range(4, 9):
+        key = random_key(rng)
+        target = model.domain_hash(*key)
+
+        def fillers(count):
+            chosen = []
+            while len(chosen) < count:
+                filler = random_key(rng)
+                if filler != key and model.domain_hash(*filler) != target:
+                    chosen.append(filler)
+            return chosen
+
+        keys.extend(fillers(2))
+        keys.append(colliding_key(rng, *key))
+        keys.extend(fillers(7))
+        keys.append(key)
+        keys.extend(fillers(distance - 1))
+        keys.append(key)
+        keys.extend(fillers(7))
+        keys.append(colliding_key(rng, *key))
+        keys.extend(fillers(distance - 1))
+        keys.append(key)
+        keys.extend(fillers(7))
+    return keys
+
+
+# read by the four-state bench (tools/four_state_bench.sv): one segment at the offset that the bench writes, its
+# descriptors in distinct slots, sent ahead of the points
+def four_state_case():
+    rng = random.Random(34)
+    case = Case("four_state")
+    case.segment(offset_of(1.0, 2.0))
+    case.grid(rng, 4, 0)
+    case.patch(random_corners(rng, size=1000), 1, model.custom_points(held_set_hazards(rng), 1))
+    case.grid(rng, 2, 2)
+    return case
+
+
 # descriptor and point ordering
 
 def patch_order_case():
@@ -584,7 +629,7 @@ def edges_case():
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     builders = [workload_case, mixed_case, crack_case, reset_core_case, reset_apb_case, reset_phase_case,
-                bist_case, reuse_case, patch_order_case, apb_case, edges_case]
+                bist_case, reuse_case, patch_order_case, apb_case, edges_case, four_state_case]
     for builder in builders:
         case = builder()
         if case.triangles is None:

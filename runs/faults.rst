@@ -38,6 +38,11 @@ mode* and of section Descriptor for a loaded slot below.
      - ``bist_done`` loses its reset in the RTL
      - ``tools/four_state_sim.py``
      - caught: ``FOUR_STATE FAIL: 93 unknown samples``
+   * - ``forward_block_removed``
+     - the address compare of the read-during-write forwarding removed, so ``forward_block`` has no driver
+     - ``tools/four_state_sim.py``
+     - caught: ``FOUR_STATE FAIL: 104 unknown samples, 208 of 208 triangles out, 12 known ones differ`` (RTL of
+       cf98608)
    * - ``slvt_over_limit``
      - two standard cells in five swapped to their SLVT twins
      - ``tools/slvt_share.py``
@@ -143,10 +148,21 @@ Other weaknesses found
 ----------------------
 
 Read-during-write forwarding has two parts: the address compare, which keeps the macro's undefined data out of the
-tag compare, and the key compare, which takes the record being written. The planted fault drops the data path of the
-second. A copy with the whole forwarding removed (``forward_block`` tied to 0) passes every run. The key is then
-compared with the macro's undefined data, which the bench simulator draws at random, so the point misses and is
-evaluated again with the same vertex. No port shows this, as for mutant 101.
+tag compare, and the key compare, which takes the record being written. The fault ``forward_data_dropped`` drops the
+data path of the second; ``forward_block_removed`` drops the first.
+
+Without the address compare, the bench passes every run. Its simulator is two-state: the undriven ``forward_block``
+reads 0, and the model's unknown read word becomes a drawn value (in a traced run of ``reuse``, the key field
+0xcecab11c at every such read), with which the key is compared. The point then misses and is evaluated again with
+the same vertex, and only a key equal to the drawn value would show a wrong vertex. A
+macro that returns the old or the new word on such a read gives the right vertex too. The fault is therefore caught
+in the four-state simulation (``tools/four_state_sim.py``), which keeps the read word unknown. After its control
+checks it sends the case ``four_state`` of ``tests/cases``: a factor-4 grid, a factor-2 grid, and a strip in which
+a key is read in the cycle of a write of its set while the set's valid bit is on from an older record, both when the
+key is the one written (a forwarded hit) and when it is another key of the set (a miss). It requires every triangle
+to be known and equal to the reference model's. On the RTL of cf98608 it passes (208 triangles). With the line removed,
+104 samples at the ports are unknown and 12 known triangles differ. With ``forward_block`` tied to 0 instead, 6
+samples are unknown. ``make ci`` runs this simulation.
 
 While the generation fault was chosen, the same change was tried at each distance of the in-flight compare. Dropping
 bit 0 of the generation at distances 2 to 5 fails the runs ``reuse`` and ``patch_order`` (and ``mixed`` at distance

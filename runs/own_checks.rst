@@ -35,8 +35,9 @@ because the specification places hold delay there. On the placed netlist the dee
 an address pin has four cells (the scan flop, an inverter after its inverted output, a placement buffer and the
 collar mux), of which the collar adds one.
 
-The simulations have no delays. The scan check covers shift only, not capture. The four-state run holds no point or
-patch traffic. These checks must run again on the final netlist, which is open.
+The simulations have no delays. The scan check covers shift only, not capture. In the runs recorded here the
+four-state run held no point or patch traffic; it now also sends the case ``four_state`` and checks every triangle
+(*Planted faults*, section Other weaknesses found). These checks must run again on the final netlist, which is open.
 
 On the routed database
 ----------------------

@@ -113,6 +113,11 @@ command = "python3 tools/four_state_sim.py --work build/faults/four_state"
 says = "FOUR_STATE FAIL"
 
 [[fault]]
+patch = "tests/faults/forward_block_removed.patch"
+command = "python3 tools/four_state_sim.py --work build/faults/four_state_forward"
+says = "FOUR_STATE FAIL"
+
+[[fault]]
 name = "slvt_over_limit"
 build = "openroad -no_init -exit tests/faults/slvt_over_limit.tcl"
 command = "python3 tools/slvt_share.py build/tessellator_backend/6_final.odb --work build/faults/slvt_share"

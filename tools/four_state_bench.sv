@@ -5,6 +5,11 @@ module four_state_bench;
   localparam int CORE_PERIOD = 943;
   localparam int APB_PERIOD = 10000;
   localparam int HELD_EDGES = 4;
+  localparam logic [31:0] CASE_MAGIC = 32'h7E55_CA5E;
+  localparam int POINT_LIMIT = 1024;
+  localparam int PATCH_LIMIT = 64;
+  localparam int TRIANGLE_LIMIT = 1024;
+  localparam int TRAFFIC_CYCLES = 20000;
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -108,6 +113,95 @@ module four_state_bench;
     end
   end
 
+  // traffic: the four_state case of tests/cases, named by +cases=PREFIX, descriptors first and then the points at
+  // full rate with triangle_ready high. Each triangle must be known and equal to the reference model's.
+  logic [255:0] segment_words [2];
+  logic [63:0] point_words [POINT_LIMIT];
+  logic [255:0] patch_words [PATCH_LIMIT];
+  logic [511:0] triangle_words [TRIANGLE_LIMIT];
+  int point_count = 0;
+  int patch_count = 0;
+  int triangle_count = 0;
+  int triangle_index = 0;
+  int triangle_errors = 0;
+  bit traffic = 1'b0;
+
+  always @(posedge clk) begin
+    if (traffic && triangle_valid === 1'b1) begin
+      if ($isunknown(triangle_data)) begin
+        report($sformatf("triangle_data of triangle %0d", triangle_index));
+      end else if (triangle_index >= triangle_count || triangle_data !== triangle_words[triangle_index]) begin
+        triangle_errors++;
+        if (triangle_errors <= 10) begin
+          $display("TRIANGLE %0d differs at %0t ps: expected %h got %h", triangle_index, $time,
+                   triangle_words[triangle_index], triangle_data);
+        end
+      end
+      triangle_index++;
+    end
+  end
+
+  function automatic bit read_case();
+    string prefix;
+    if (!$value$plusargs("cases=%s", prefix)) begin
+      $display("no +cases plusarg");
+      return 1'b0;
+    end
+    segment_words[0] = 'x;
+    $readmemh({prefix, "_segments.hex"}, segment_words);
+    if (segment_words[0][255:224] !== CASE_MAGIC || segment_words[0][31:0] !== 32'd1) begin
+      $display("%s_segments.hex does not hold one segment", prefix);
+      return 1'b0;
+    end
+    point_count = segment_words[1][223:192];
+    patch_count = segment_words[1][159:128];
+    triangle_count = segment_words[1][95:64];
+    if (point_count == 0 || point_count > POINT_LIMIT || patch_count == 0 || patch_count > PATCH_LIMIT
+        || triangle_count == 0 || triangle_count > TRIANGLE_LIMIT) begin
+      $display("case counts out of range: %0d points, %0d patches, %0d triangles", point_count, patch_count,
+               triangle_count);
+      return 1'b0;
+    end
+    $readmemh({prefix, "_points.hex"}, point_words, 0, point_count - 1);
+    $readmemh({prefix, "_patches.hex"}, patch_words, 0, patch_count - 1);
+    $readmemh({prefix, "_triangles.hex"}, triangle_words, 0, triangle_count - 1);
+    if ($isunknown(point_words[point_count - 1]) || $isunknown(patch_words[patch_count - 1])
+        || $isunknown(triangle_words[triangle_count - 1])) begin
+      $display("a case file of %s is short", prefix);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic send_traffic();
+    int waited;
+    traffic = 1'b1;
+    for (int index = 0; index < patch_count; index++) begin
+      patch_valid <= 1'b1;
+      patch_data <= patch_words[index];
+      @(posedge clk);
+      while (patch_ready !== 1'b1) begin
+        @(posedge clk);
+      end
+    end
+    patch_valid <= 1'b0;
+    for (int index = 0; index < point_count; index++) begin
+      point_valid <= 1'b1;
+      point_data <= point_words[index];
+      @(posedge clk);
+      while (point_ready !== 1'b1) begin
+        @(posedge clk);
+      end
+    end
+    point_valid <= 1'b0;
+    waited = 0;
+    while (triangle_index < triangle_count && waited < TRAFFIC_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
   function automatic void report(input string name);
     unknown_count++;
     if (unknown_count <= 20) begin
@@ -150,12 +244,21 @@ module four_state_bench;
     apb_access(1'b1, 12'h00C, 32'h1);
     repeat (300) @(posedge clk);
 
+    // points and descriptors after the offset has reached the core
+    if (!read_case()) begin
+      $display("FOUR_STATE FAIL: the case files cannot be read");
+      $finish;
+    end
+    send_traffic();
+
     if (core_edges < HELD_EDGES + 300 || apb_edges < HELD_EDGES + 20) begin
       $display("FOUR_STATE FAIL: too few edges checked");
-    end else if (unknown_count != 0) begin
-      $display("FOUR_STATE FAIL: %0d unknown samples", unknown_count);
+    end else if (unknown_count != 0 || triangle_index != triangle_count || triangle_errors != 0) begin
+      $display("FOUR_STATE FAIL: %0d unknown samples, %0d of %0d triangles out, %0d known ones differ", unknown_count,
+               triangle_index, triangle_count, triangle_errors);
     end else begin
-      $display("FOUR_STATE PASS: %0d core and %0d APB edges checked", core_edges - HELD_EDGES, apb_edges - HELD_EDGES);
+      $display("FOUR_STATE PASS: %0d core and %0d APB edges checked, %0d triangles known and as expected",
+               core_edges - HELD_EDGES, apb_edges - HELD_EDGES, triangle_count);
     end
     $finish;
   end

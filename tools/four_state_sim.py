@@ -18,7 +18,8 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="four-state simulation of the RTL: control outputs known after reset")
+    parser = argparse.ArgumentParser(description="four-state simulation of the RTL: control outputs known after reset, "
+                                     "and triangles known and as expected through the reuse cache's hazards")
     parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"), help="folder that holds the RTL")
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "checks", "four_state"))
     arguments = parser.parse_args()
@@ -35,6 +36,13 @@ def main():
     if missing or len(sources) < len(listed) + 2:
         return fail(f"missing sources: {missing or 'macro models'}")
 
+    # the traffic case that model/make_cases.py writes
+    cases = os.path.join(REPOSITORY, "tests", "cases", "four_state")
+    absent = [suffix for suffix in ("segments", "points", "patches", "triangles")
+              if not os.path.isfile(f"{cases}_{suffix}.hex")]
+    if absent:
+        return fail(f"missing case files: {', '.join(absent)}")
+
     # compile and run
     os.makedirs(arguments.work, exist_ok=True)
     image = os.path.join(arguments.work, "four_state.vvp")
@@ -44,7 +52,8 @@ def main():
                                   capture_output=True, text=True, timeout=TIME_LIMIT)
         if compiled.returncode != 0:
             return fail(f"iverilog failed: {compiled.stderr.strip()[-2000:]}")
-        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=TIME_LIMIT)
+        run = subprocess.run(["vvp", "-n", image, "+cases=" + cases], capture_output=True, text=True,
+                             timeout=TIME_LIMIT)
     except (OSError, subprocess.TimeoutExpired) as error:
         return fail(f"cannot run: {error}")
     print(run.stdout.strip())

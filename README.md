@@ -237,7 +237,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants, the bench with one and three edge setup units, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: the bench, coverage and mutants, the bench with one and three edge setup units, the four-state simulation of the RTL with its traffic case, the flow through detailed placement with scan stitched, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth` | synthesis (ORFS, synthesis only) |
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
