@@ -532,3 +532,23 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 5 passed, 0 failed, 21 min, beside the build
      - Release 1.2 candidate
+   * - 278962c
+     - four-state simulation of the RTL with the case ``four_state``, on the clean RTL and with the address compare
+       of the read-during-write forwarding removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean: FOUR_STATE PASS, 208 triangles known and as expected; line removed: FOUR_STATE FAIL, 104 unknown
+       samples, 12 known triangles differ; the bench passes both
+     - Planted faults, Other weaknesses found
+   * - 278962c
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 20 min
+     - Planted faults, Other weaknesses found
