@@ -32,7 +32,8 @@ $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/scripts/detail_route.
 # the repair on the routed database, which routes the design again
 $(eval $(call stage,6_1_eco,5_2_detail_route,flow/scripts/eco.tcl))
 
-# the last timing misses, by threshold-voltage swaps that leave the wiring as it is
+# the last timing misses, by threshold-voltage swaps that leave the wiring as it is, and by
+# delay cells, routed around every other wire, for hold misses that no swap mends
 $(eval $(call stage,6_final,6_1_eco,flow/scripts/timing_eco.tcl))
 
 # layout stream

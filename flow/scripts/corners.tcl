@@ -87,7 +87,7 @@ proc check_slvt_share { } {
 proc report_hold_cells { } {
   set count 0
   foreach instance [[ord::get_db_block] getInsts] {
-    if { [regexp {(^|/)hold\d+$} [$instance getName]] } {
+    if { [regexp {(^|/)hold(_final_)?\d+$} [$instance getName]] } {
       incr count
     }
   }

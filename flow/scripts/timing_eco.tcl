@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # metal: the kit's L, R and SL variants of a cell share every pin and obstruction shape and
 # differ only in the threshold implant layer, so a swap leaves every wire and via where it was
 # and every net's extracted parasitics as they were. No cell moves and no net is rerouted, but
-# for the repeaters that register clock pins over the slew limit take first, below.
+# for the repeaters that register clock pins over the slew limit take first, and the delay
+# cells that a hold miss which no swap mends takes last, below.
 # Setup misses take faster variants on the failing path, hold misses slower ones, and each swap
 # is kept only when its own path gains and no path through the cell falls below the margins.
 
@@ -537,11 +538,277 @@ unset_case_analysis [get_ports bist_mode]
 puts "launching clock swaps with bist_mode free: [launch_clock_pass $hold_margin $setup_margin]"
 read_constraints func
 
-# every change is a threshold swap of one cell
+# launching registers
+# a hold miss that no combinational cell and no clock cell can take, such as a collar's read
+# register straight into the mux ahead of a macro's read enable, takes the slower variant of its
+# launching register, whose clock-to-output then grows while no wire changes. In the build of
+# 53941af, row_half[1].memory/collar/macro_read launched into row_half[1].memory/high_half/ren_in
+# at -2.6 ps at FF in bist mode, and neither pass above found a swap. Each endpoint is timed on
+# its worst path from a register, since with bist_mode free the endpoint's own slack can be that
+# of a path from the bist_mode port, which sign-off holds constant. A swap stays on the
+# conditions of the launching clock pass, and each output of the register keeps its setup
+# margin (or its slack before, where that was already under).
+proc register_misses { margin } {
+  set misses {}
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                      -endpoint_path_count 10 -slack_max $margin -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set name [get_full_name $end]
+    if { [get_property $path_end slack] >= $margin || [$start is_top_level_port]
+         || [$end is_top_level_port] || $name in $names } {
+      continue
+    }
+    lappend names $name
+    lappend misses [list $name [get_full_name $start] [sta::sta_to_db_inst [$start instance]]]
+  }
+  return $misses
+}
+
+proc register_path { start endpoint } {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes fast \
+                          -from [pin_object $start] -to [pin_object $endpoint]] 0]
+  if { $path_end eq "" } {
+    error "no path from $start to $endpoint"
+  }
+  return $path_end
+}
+
+proc register_path_slack { start endpoint } {
+  return [get_property [register_path $start $endpoint] slack]
+}
+
+proc output_pins { instance } {
+  set pins {}
+  foreach iterm [$instance getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend pins [$instance getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc launch_register_pass { margin other_margin } {
+  set swaps 0
+  foreach miss [register_misses $margin] {
+    lassign $miss endpoint start instance
+    set before [register_path_slack $start $endpoint]
+    if { $before >= $margin } {
+      continue
+    }
+    set old_master [$instance getMaster]
+    if { ![regexp {^((DFF|SDF|DHL|DLL)\S*_ASAP7_75t_)(L|SL)$} [$old_master getName] -> base kind vt] } {
+      puts [format "no register swap for %s at %.1f ps: %s is %s" $endpoint $before \
+              [$instance getName] [$old_master getName]]
+      continue
+    }
+    set master [[ord::get_db] findMaster $base[dict get {SL L L R} $vt]]
+    set setup_before {}
+    foreach output [output_pins $instance] {
+      dict set setup_before $output [pin_slack $output max]
+    }
+    set worst_setup_before [worst_slack slow max]
+    set hold_before [worst_slack fast min]
+    set tns_before [hold_tns]
+    $instance swapMaster $master
+    set after [register_path_slack $start $endpoint]
+    set kept [expr { $after > $before + 0.05
+                     && [worst_slack fast min] >= min($margin, $hold_before)
+                     && [hold_tns] >= $tns_before
+                     && [worst_slack slow max] >= min($other_margin, $worst_setup_before) }]
+    dict for { output slack } $setup_before {
+      if { [pin_slack $output max] < min($other_margin, $slack) } {
+        set kept 0
+      }
+    }
+    if { $kept } {
+      puts [format "register swap %s %s -> %s: %s %.1f -> %.1f ps" [$instance getName] \
+              [$old_master getName] [$master getName] $endpoint $before $after]
+      incr swaps
+    } else {
+      $instance swapMaster $old_master
+      puts [format "no register swap left for %s at %.1f ps" $endpoint $before]
+    }
+  }
+  return $swaps
+}
+puts "launching register swaps: [launch_register_pass $hold_margin $setup_margin]"
+unset_case_analysis [get_ports bist_mode]
+puts "launching register swaps with bist_mode free: [launch_register_pass $hold_margin $setup_margin]"
+read_constraints func
+
+# hold delay cells
+# a miss that no swap mends, in either mode, gets a delay cell ahead of its endpoint, sized up
+# until the endpoint's path from its register meets the hold margin. Endpoints within the
+# margin but not below zero are left as they are, so that no cell is added where none is
+# needed. Where the endpoint is a
+# macro pin behind a collar mux, the cell goes ahead of the mux, as in the earlier stages' hold
+# repair, so that a collar keeps its one logic level on a macro's address and enable pins. Only
+# the new cells move while the placer runs, and only the nets that they split are routed again,
+# around every other wire. A cell goes in only where the load pin's setup slack at SS leaves
+# room for the largest delay cell over the setup margin.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cell_room 70
+
+proc all_register_misses { margin } {
+  set misses [lmap miss [register_misses $margin] { lrange $miss 0 1 }]
+  unset_case_analysis [get_ports bist_mode]
+  foreach miss [register_misses $margin] {
+    if { [lsearch -exact -index 0 $misses [lindex $miss 0]] < 0 } {
+      lappend misses [lrange $miss 0 1]
+    }
+  }
+  read_constraints func
+  return $misses
+}
+
+# the input pin on the path that takes the delay cell: the last one whose net no collar mux drives
+proc hold_load_pin { start endpoint } {
+  global kept_cells
+  set pins {}
+  foreach point [get_property [register_path $start $endpoint] points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "input" } {
+      lappend pins $pin
+    }
+  }
+  foreach pin [lreverse $pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [dict exists $kept_cells [[$driver getInst] getName]] } {
+      continue
+    }
+    return $iterm
+  }
+  return NULL
+}
+
+proc add_hold_delay_cells { margin other_margin } {
+  global hold_delay_cells hold_cell_room
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  set nets {}
+  foreach mode {func bist} {
+    if { $mode eq "bist" } {
+      unset_case_analysis [get_ports bist_mode]
+    }
+    foreach miss [register_misses 0] {
+      lassign $miss endpoint start
+      set before [register_path_slack $start $endpoint]
+      if { $before >= 0 } {
+        continue
+      }
+      set iterm [hold_load_pin $start $endpoint]
+      if { $iterm eq "NULL" } {
+        puts [format "no delay cell for %s at %.1f ps: no pin ahead of it" $endpoint $before]
+        continue
+      }
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set setup [pin_slack $load max]
+      if { $setup < $other_margin + $hold_cell_room } {
+        puts [format "no delay cell for %s at %.1f ps: %s has %.1f ps of setup" $endpoint \
+                $before $load $setup]
+        continue
+      }
+      set net_name [[$iterm getNet] getName]
+      set old_driver [[$iterm getNet] getFirstOutput]
+      lassign [$iterm getAvgXY] found x y
+      set index [expr { [llength $added] + 1 }]
+      # with a single load the tool ignores -net and names the cell itself, so the cell is found
+      # as the load pin's new driver and takes the stage's name
+      insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [get_nets $net_name] \
+        -load_pins [get_pins $load] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name hold_final_$index -net_name hold_final_net_$index
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver eq "NULL" || $driver eq $old_driver } {
+        error "no delay cell was placed on $net_name"
+      }
+      set cell [$driver getInst]
+      if { [$cell getName] ne "hold_final_$index" } {
+        $cell rename hold_final_$index
+      }
+      set new_net [[$iterm getNet] getName]
+      foreach master [lrange $hold_delay_cells 1 end] {
+        if { [register_path_slack $start $endpoint] >= $margin } {
+          break
+        }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      puts [format "delay cell %s %s at %s: %s %.1f -> %.1f ps, setup at the pin %.1f -> %.1f ps" \
+              [$cell getName] [[$cell getMaster] getName] $load $endpoint $before \
+              [register_path_slack $start $endpoint] $setup [pin_slack $load max]]
+      lappend added $cell
+      lappend nets $net_name $new_net
+    }
+  }
+  read_constraints func
+  return [list $added $nets]
+}
+
+set hold_cells_added {}
+set misses [all_register_misses 0]
+puts "hold misses from registers after the swaps: [llength $misses]"
+if { [llength $misses] > 0 } {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_spef
+  }
+  read_constraints func
+  lassign [add_hold_delay_cells $hold_margin $setup_margin] hold_cells_added split_nets
+  puts "hold delay cells: [llength $hold_cells_added]"
+  if { [llength $hold_cells_added] > 0 } {
+    set locked {}
+    foreach instance [$block getInsts] {
+      if { [$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_cells_added $instance] < 0 } {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+      }
+    }
+    detailed_placement
+    foreach instance $locked {
+      $instance setPlacementStatus PLACED
+    }
+    foreach name $split_nets {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  if { [llength $hold_cells_added] > 0 } {
+    set drc_report [file join $::env(REPORTS_DIR) hold_cells_drc.rpt]
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "router violations after the hold delay cells: $violations"
+    if { $violations > 0 } {
+      write_db [file rootname $::env(OUTPUT_DB)]_unclean.odb
+      error "$violations violations left by the router"
+    }
+  }
+  filler_placement $fillers
+  global_connect
+}
+
+# every change is a threshold swap of one cell, but for the hold delay cells above; the fill is
+# placed again around those and is not compared
 set changed 0
+set compared 0
 foreach instance [$block getInsts] {
   set name [$instance getName]
   set master [[$instance getMaster] getName]
+  if { $master in $fillers || [lsearch -exact $hold_cells_added $instance] >= 0 } {
+    continue
+  }
+  incr compared
   if { ![dict exists $masters_before $name] } {
     error "$name was added"
   }
@@ -553,7 +820,13 @@ foreach instance [$block getInsts] {
     incr changed
   }
 }
-if { [dict size $masters_before] != [llength [$block getInsts]] } {
+set compared_before 0
+dict for { name master } $masters_before {
+  if { $master ni $fillers } {
+    incr compared_before
+  }
+}
+if { $compared != $compared_before } {
   error "cells were removed"
 }
 puts "cells swapped: $changed"
