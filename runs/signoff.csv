@@ -6,7 +6,7 @@ tessellator_backend,core_area_um2,30581.3
 tessellator_backend,die_area_um2,32207.2
 tessellator_backend,excepted_endpoints,541
 tessellator_backend,exceptions,29
-tessellator_backend,hold_slack_ns,-0.002567
+tessellator_backend,hold_slack_ns,0.002721
 tessellator_backend,max_delays_ns,10.943
 tessellator_backend,period_ns,0.943
 tessellator_backend,power_mw,190.912

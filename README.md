@@ -242,7 +242,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make floorplan` | floorplan, pins, taps and power grid |
 | `make place` | scan replacement, global placement, scan stitching, detailed placement, placed timing in every mode at SS and FF, and the layout picture |
 | `make cts`, `make global-route`, `make route` | clock tree with setup and hold repair, global route with repair, and detailed routing with fill |
-| `make eco` | the routed repair stage (`6_1_eco`): scan port buffers, setup, slew and hold repair in both modes, then the whole design routed again; and the routed timing repair (`6_final`): threshold-voltage swaps for the last setup and hold misses, which leave the wiring as it is |
+| `make eco` | the routed repair stage (`6_1_eco`): scan port buffers, setup, slew and hold repair in both modes, then the whole design routed again; and the routed timing repair (`6_final`): repeaters at register clock pins over 65 ps at SS, threshold-voltage swaps of data cells, clock cells and launching registers for the last setup and hold misses, which leave the wiring as it is, and a delay cell, routed around every other wire, for each hold miss that no swap mends |
 | `make gds`, `make views` | the GDS stream, and the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode at SS and FF, and the pin placement file |
 | `make views-read-back` | each view read back as chip integration would, and compared with the database (`runs/views.rst`) |
 | `make picture` | the floorplan picture by unit, `doc/floorplan.png`, from the final database |
