@@ -102,7 +102,7 @@ exist``). Those entries must name the ECO's database, and the configuration need
 Trial on the base of 65174da
 ----------------------------
 
-The same description ran on the final database of the build of 65174da (*Release 1.2 candidate*, Builds of
+The same description ran on the final database of the build of 65174da (*Release 1.2*, Builds of
 65174da), whose start DEF the stage found equal to the base's. The stage's own lines:
 
 .. code-block:: text
@@ -127,6 +127,47 @@ stage, beside other runs) recorded its figures in ``runs/signoff.csv`` and gave:
 
 The one failure is the base's data slew at FF on ``patch_table/net15032``, which the change does not touch. The
 faults now plant into the ECO's database and pass.
+
+Trial on the base of f4d22c4
+----------------------------
+
+The same description ran on the final database of the clean build of f4d22c4 (*Release 1.2*, Clean build of
+f4d22c4), in a clean clone of that commit with the build folder copied in; ``make eco-trial`` found the base built
+and rebuilt no stage of it. The start's DEF equalled the base's:
+
+.. code-block:: text
+
+   50d68225e2673dc56445996cdd9aace7  build/eco/trial/start.def
+   50d68225e2673dc56445996cdd9aace7  build/tessellator_backend/6_final.def
+
+The stage's own lines:
+
+.. code-block:: text
+
+   spare buffers taken for repair: 0
+   router violations after the change: 0
+   nets rerouted: 4, of which 4 changed
+   layers unchanged: V0 M1 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+   after the change: 2 endpoints moved by more than 0.5 ps
+     registers/offset_y[4]$_SDFFE_PP0P_/D setup 4584.1 -> 4553.1 ps, hold 10.5 -> 23.9 ps
+     bist_transfer/result_done[17]$_DFFE_PP_/SI setup 703.2 -> 702.6 ps, hold 27.4 -> 27.7 ps
+
+The worst slack at each corner equals the base's (setup 10.1 ps at SS, hold 2.4 ps at FF in the stage's own timing).
+``signoff run signoff/tessellator_backend_eco_trial.toml --record`` on the result, in its own out folder, from the
+commit that removes the trial's pending row (dbab7df), recorded its figures in ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 343 s
+   PASS  electrical   19 of 19 items passed, 354 s
+   PASS  slack        54 of 54 items passed, 357 s
+   PASS  routing      6 of 6 items passed, 934 s
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  faults       9 of 9 items passed, 173 s
+   SIGNOFF PASS tessellator_backend_eco_trial: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The base's slew miss of 65174da is gone (the routed repair's load split), and the trial has no pending row.
 
 The 1.3 change on paper
 -----------------------

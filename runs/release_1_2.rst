@@ -1,9 +1,10 @@
-Release 1.2 candidate
-=====================
+Release 1.2
+===========
 
 Release 1.2 adds spare cells and a metal-programmable revision to the base (*Spare cells of release 1.2*) and a
-metal-only ECO stage (*Metal-only ECO trial*). The candidate below is not signed off: each of its clean builds has failed
-sign-off, the latest, of 6967dac, on hold and clock slew at the point input.
+metal-only ECO stage (*Metal-only ECO trial*). Its layout is the clean build of f4d22c4 (section Clean build of
+f4d22c4), the first of its clean builds to pass sign-off; the builds before it, and why each failed, are recorded below
+in order.
 
 Builds
 ------
@@ -522,3 +523,99 @@ its swaps, with the ``sum_x`` registers late behind their repeater. Every other
 check passed, ``bench`` (2,579 BIST cycles, throughput 0.9891), ``equiv``, ``gatesim``, ``mutants``, ``drc`` and
 ``lvs`` among them, and so did the own checks, the spare report and the views' read-back. The steps after the last
 stage took 31 minutes side by side. ``signoff run --release`` was not run, and the ECO trial was not run on this base.
+
+Clean build of f4d22c4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The build of 53941af missed hold at FF in bist by 2.6 ps on ``row_half[1].memory/high_half/ren_in``, launched by
+the collar's read register straight into the collar mux. The routed repair had left 5.7 ps there before its
+reroute, and the last stage, whose passes swap only combinational cells, clock cells and the launching cell of a
+scan hop, found no swap for it. Commit f4d22c4 adds two passes at the end of the last stage, each run with the
+functional constraints (``scan_enable`` free, so shift paths are among them) and again with ``bist_mode`` free:
+
+* launching registers: an endpoint whose worst path from a register is under the 5 ps hold margin at FF gets the
+  register's slower threshold variant (SL to L, L to R), kept where the endpoint gains and the register's outputs
+  and the design keep their setup margin at SS, and the design's worst hold at FF and total negative hold slack do
+  not fall. The endpoint is timed on its path from the register, since with ``bist_mode`` free its own slack can be
+  that of a path from the ``bist_mode`` port, which sign-off holds constant;
+* delay cells: an endpoint still below 0 ps gets a delay cell (HB1 to HB4 in LVT, the smallest that meets the
+  margin) ahead of its pin, or ahead of the collar mux where the pin is a macro's behind one, where the pin has 80 ps
+  of setup at SS. The cells alone are legalized, and only the nets that they split are routed again. They are named
+  ``hold_final_N`` and counted with the hold cells.
+
+Before the build, the two passes were run on the flow's gcd example for ASAP7 (ORFS, routed), with a hold
+uncertainty of 75 ps so that registers miss hold: with the registers left in RVT, 12 delay cells (HB1 and HB2);
+with them set to LVT first, 3 register swaps and 24 delay cells (HB1 to HB4). The router left 0 violations in both,
+and after extraction no path from a register missed hold at FF (the misses left start at input ports, which the
+passes leave out). In a first trial the database was extracted in the same session ahead of the incremental
+routing, and the router then stopped on DRT-0206 with pins outside their guides on 50 nets. The stage therefore reads
+the routed repair's extraction from file, as before, and extracts only after its database is written.
+
+A clean clone of f4d22c4 with an empty build folder was built by one ``make signoff SIGNOFF_FLAGS=--record`` at the
+default thread counts, in 2 hours 53 minutes on 15 cores (layout stream after 2 hours 3 minutes), with a CI dry run
+beside its first 20 minutes:
+
+.. code-block:: text
+
+   layout to final stream passed
+   hand-off views passed
+   sign-off command gave SIGNOFF PASS tessellator_backend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   own checks passed
+
+The stages repeated those of the earlier clean builds: 802 hold cells after the tree, global route with overflow 0
+and -2.5 ps of hold at FF, detailed routing with 0 violations, and the routed repair with 1,725 hold cells and
+-2.5 ps of hold at FF on its extraction. The last stage placed the same two clock repeaters, and its earlier passes
+left ``ren_in`` at -2.9 ps as in the build of 53941af. The register pass then found:
+
+.. code-block:: text
+
+   launching register swaps: 0
+   register swap row_half\[1\].memory/collar/macro_read$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R: row_half[1].memory/high_half/ren_in -2.6 -> 5.9 ps
+   register swap vertex_bank\[1\].memory/collar/macro_write$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R: vertex_bank[1].memory/high_half/wen_in 0.5 -> 7.7 ps
+   ...
+   launching register swaps with bist_mode free: 11
+   hold misses from registers after the swaps: 0
+   after the swaps slow setup worst slack 10.1 ps
+   after the swaps fast hold worst slack 2.4 ps
+   hold cells: 1725
+
+The eleven swapped registers are collar registers of ``row_half[1]`` and ``vertex_bank[1]`` (read, write, six
+address and two pattern registers of the bank), each from SDFHx1 in LVT to RVT. No endpoint was left below 0 ps,
+so the delay cell pass added no cell and routed nothing, and the stage changed 46 cells, all by threshold swaps.
+
+Sign-off, against the build of 53941af: hold at FF +2.7 ps in func and bist (-2.6 ps in bist before) and +2.9 ps in
+shift, at ``point_data[41]`` into ``head_point[41]``; setup at SS +10.1 ps; port skew 36.8 ps at SS (36.9 ps in shift); mean insertion
+308.4 ps at SS; clock slew 56.6 ps at TT; IR drop 1.94%; power 190.91 mW at TT, 8.01 mW of it in the clock network;
+cell area 10,802.4 um2 with the spares; wire 499,647 um. These equal the figures of 53941af but for hold, since
+the swapped registers move neither a wire nor a cell. The sign-off run's skew figure stays at 76.3 ps, against the
+60 ps target. The own checks passed: SLVT 0.7% (519 of 77,729 standard cells), collar levels at most 1, the
+four-state simulation, the scan shift and BIST simulations on the netlist, the spare report (18.9 um, none changed)
+and the bench with one and three edge setup units. ``signoff run --only faults`` ran inside the sign-off run and
+caught all 9 planted faults, the three database faults among them.
+
+The pending list was then brought to what is open: the ECO trial's row, which named the slew miss of the base of
+65174da, was removed, the hold cell row names this build, and the sign-off skew figure got a row of its own
+(dbab7df, which changes no stage input). From that commit, with ``build/`` linked to this build's folder:
+
+.. code-block:: text
+
+   $ signoff run signoff/tessellator_backend.toml --release -j 8 --out build/signoff_release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 346 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tessellator_backend: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ECO trial ran on this base, and its sign-off passed (*Metal-only ECO trial*, Trial on the base of f4d22c4).
+The routed picture and the congestion map drawn by this build are byte for byte those of the build of 53941af;
+the floorplan picture was drawn again from this build's final database.
+
+``make clock-trace`` then ran on the sign-off run's database and parasitics. At SS in func the 8,511 ``clk``
+registers arrive from 290.1 to 371.0 ps (81.0 ps, mean 329.8 ps); at TT 66.2 ps, at FF 63.9 ps. The earliest clock
+gate branch is ``front/reuse_cache/valid_bits/banks[5].valid_gate`` (298.5 ps mean at SS), the latest the reuse
+cache's ``l2_gate`` (354.3 ps). Of the 1,725 hold cells, 1,307 are on logic paths, 399 on scan SI pins and 19 ahead
+of collar muxes. On logic paths the trace counts 252 cells not needed at sign-off and 312 kept only by the routed
+repair's 10 ps margin; 307 are needed by input ports against the mean arrival, and skew explains 293 wholly and 120
+in part.
+
+Open after this build: 1,725 hold cells against 1,500 (within the 1,915 that 2% over release 1.1 allows), and the
+sign-off run's skew figure of 76.3 ps against 60 ps, both listed in signoff/pending.

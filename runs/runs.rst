@@ -324,7 +324,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (router)
      - slack FAIL on ``patch_table/table_macro/wd_in[84]``, which the routed repair's reroute took from 12.8 to -11.5 ps; spares kept, 1,961 hold cells after the routed repair
-     - Release 1.2 candidate, Builds; Hold slack moved by the routed repair's reroute, Release 1.2
+     - Release 1.2, Builds; Hold slack moved by the routed repair's reroute, Release 1.2
    * - e8a3d51
      - clean clone, ``make signoff SIGNOFF_FLAGS=--record`` (2 h 1 min), release 1.2 candidate
      - +10.7 (SS)
@@ -333,7 +333,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF FAIL, 26 passed; ``clocks`` (clock slew 67.4 ps at TT on one pin) and ``faults`` (fault script); own checks and read-back pass; ``clk`` skew 43.7 ps at SS; 2,061 hold cells; 78 spare groups
-     - Release 1.2 candidate; Spare cells of release 1.2
+     - Release 1.2; Spare cells of release 1.2
    * - e8a3d51 base, addfd95
      - ``signoff run --only faults`` on the e8a3d51 database
      - -
@@ -342,7 +342,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - faults PASS, 8 of 8, with the fault script that skips dont_touch cells
-     - Release 1.2 candidate, Builds
+     - Release 1.2, Builds
    * - e8a3d51 base, addfd95
      - ``make eco-trial`` and a whole sign-off run of the ECO configuration
      - +10.7 (SS)
@@ -360,7 +360,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - -
      - 1,946 hold cells; no sign-off run
-     - Release 1.2 candidate, Builds after the function mends
+     - Release 1.2, Builds after the function mends
    * - 37fe774
      - clean build, stopped in the clock tree stage
      - -
@@ -369,7 +369,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - descriptor branch 33 ps late after eight gate rounds; the port balance gave 247 stages and read registers up to 574.5 ps late
-     - Release 1.2 candidate, Builds after the function mends
+     - Release 1.2, Builds after the function mends
    * - 431d4c1, d332670
      - clock tree stage on the placed database of 37fe774
      - -
@@ -378,7 +378,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - descriptor gate swinging by 90 ps (431d4c1); gates frozen late, worst branch 72 ps (d332670)
-     - Release 1.2 candidate, Builds after the function mends
+     - Release 1.2, Builds after the function mends
    * - 296adcf
      - clean build, ``make signoff SIGNOFF_FLAGS=--record``, in detailed routing at the record
      - +5.1 (SS, global route)
@@ -387,7 +387,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - -
      - 908 hold cells after the tree; 266 port stages; no sign-off result
-     - Release 1.2 candidate, Builds after the function mends
+     - Release 1.2, Builds after the function mends
    * - 296adcf
      - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
      - -
@@ -396,7 +396,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - 5 passed, 0 failed, 23 min, beside the clean build
-     - Release 1.2 candidate
+     - Release 1.2
    * - e9cab0f
      - resumed from the global-route database of 296adcf (equal stamps), ``make signoff``
      - -
@@ -405,7 +405,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (router)
      - routed repair stopped on DPL-0033: a new port stage reused a removed stage's name and was locked on its level's driver
-     - Release 1.2 candidate, Builds of 65174da
+     - Release 1.2, Builds of 65174da
    * - 65174da
      - same checkout, rebuilt from the routed repair, ``make signoff SIGNOFF_FLAGS=--record``
      - +11.0 (SS)
@@ -414,7 +414,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF FAIL, 25 passed; electrical: data slew 330.1 ps at FF on patch_table/net15032; clocks and faults only on pending rows; 1,918 hold cells; 10,830.1 um2
-     - Release 1.2 candidate, Sign-off of 65174da
+     - Release 1.2, Sign-off of 65174da
    * - 65174da
      - clean clone of e9cab0f moved to 65174da in detailed routing, empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` (5 h 14 min)
      - +11.0 (SS)
@@ -423,7 +423,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0
      - final and routed DEF equal to the row above byte for byte; same verdict
-     - Release 1.2 candidate, Builds of 65174da
+     - Release 1.2, Builds of 65174da
    * - 65174da base
      - ``make eco-trial`` and a whole sign-off run of the ECO configuration with ``--record``
      - -
@@ -441,7 +441,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - 5 passed, 0 failed, 21 min, beside two builds
-     - Release 1.2 candidate
+     - Release 1.2
    * - 32e0ec6
      - ``signoff run --only design,bench,coverage,mutants``
      - -
@@ -459,7 +459,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 0 (router)
      - 7 nets split; worst data slew 307.8 ps after the reroute
-     - Release 1.2 candidate, Build of 6967dac
+     - Release 1.2, Build of 6967dac
    * - 6967dac
      - clean clone of ba9030c moved to 6967dac in global routing, empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` (4 h 49 min to the verdict)
      - +10.7 (SS)
@@ -468,7 +468,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF FAIL, 25 passed; slack: hold on front/point_input/head_point; clocks: slew 71.3 ps at TT; electrical only on its pending row; 1,727 hold cells; 10,850.9 um2
-     - Release 1.2 candidate, Sign-off of 6967dac
+     - Release 1.2, Sign-off of 6967dac
    * - 6967dac
      - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
      - -
@@ -477,7 +477,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - 5 passed, 0 failed, 30 min, beside the build
-     - Release 1.2 candidate
+     - Release 1.2
    * - 81e6ebd
      - build folder of 6967dac copied into a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` from the routed repair
      - +10.1 (SS)
@@ -486,7 +486,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF OPEN, 26 passed; slack: hold at FF; clocks: slew 73.8 ps at TT on 3 pins; port skew 36.7 ps; routed repair adds no port stage, port registers 39.2 ps from the mean before it and 39.6 ps after the reroute (flow); own checks passed
-     - Release 1.2 candidate, Routed repair of 81e6ebd
+     - Release 1.2, Routed repair of 81e6ebd
    * - c6dc8bb
      - build folder of 81e6ebd copied into a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` from the last stage (1 h 49 min)
      - +10.1 (SS)
@@ -495,7 +495,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF OPEN, 26 passed; slack: hold in bist on ``row_half[1].memory/high_half/ren_in``; clocks: slew 73.8 ps at TT on 3 pins; port skew 36.9 ps; skew figure 71.8 ps; 1,725 hold cells; 10,801.9 um2; own checks passed
-     - Release 1.2 candidate, Sign-off of c6dc8bb
+     - Release 1.2, Sign-off of c6dc8bb
    * - 01e8952
      - the last stage alone on the routed repair's database of c6dc8bb's build
      - +10.0 (SS, flow)
@@ -504,7 +504,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 0 (router, after the repeaters)
      - 4 repeaters on 7 clock pins over 55 ps at SS; hold miss on ``sum_x/rounded[26]/D`` behind a repeater; not signed off
-     - Release 1.2 candidate, Clock pin repeaters
+     - Release 1.2, Clock pin repeaters
    * - a8bf5fd
      - the last stage alone, as above
      - -
@@ -513,7 +513,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - stopped at the first repeater on EST-0104 (inconsistent parasitics state), with the estimate ahead of the incremental routing's start
-     - Release 1.2 candidate, Clock pin repeaters
+     - Release 1.2, Clock pin repeaters
    * - 53941af
      - build folder of c6dc8bb's build copied into a clean clone, the last stage alone, then the steps of ``make signoff`` after it by hand, side by side (31 min)
      - +10.1 (SS)
@@ -522,7 +522,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - 0 (DRC and router)
      - SIGNOFF FAIL, 26 passed; slack open on hold in bist on ``row_half[1].memory/high_half/ren_in``; clocks only on its pending row (clock slew 56.6 ps at TT); 2 clock repeaters; port skew 36.8 ps; skew figure 76.3 ps; 1,725 hold cells; 10,802.4 um2; own checks and read-back passed
-     - Release 1.2 candidate, Sign-off of 53941af
+     - Release 1.2, Sign-off of 53941af
    * - a8bf5fd
      - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
      - -
@@ -531,7 +531,7 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - -
      - 5 passed, 0 failed, 21 min, beside the build
-     - Release 1.2 candidate
+     - Release 1.2
    * - 278962c
      - four-state simulation of the RTL with the case ``four_state``, on the clean RTL and with the address compare
        of the read-during-write forwarding removed
@@ -552,3 +552,39 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - -
      - 6 passed, 0 failed, 20 min
      - Planted faults, Other weaknesses found
+   * - f4d22c4
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 13 min, beside the clean build's first stages
+     - Release 1.2, Clean build of f4d22c4
+   * - f4d22c4
+     - clean clone, empty build folder, one ``make signoff SIGNOFF_FLAGS=--record`` (2 h 53 min)
+     - +10.1 (SS)
+     - 0.0
+     - +2.7 (FF, func and bist); +2.9 (FF, shift)
+     - 0
+     - 0 (DRC and router)
+     - SIGNOFF PASS, 28 passed; 11 launching registers to RVT in the last stage (``ren_in`` -2.6 to +5.9 ps), no delay cell; port skew 36.8 ps; skew figure 76.3 ps; 1,725 hold cells; 10,802.4 um2; own checks and read-back passed
+     - Release 1.2, Clean build of f4d22c4
+   * - dbab7df
+     - ``signoff run --release`` on the clean build of f4d22c4
+     - +10.1 (SS)
+     - 0.0
+     - +2.7 (FF)
+     - -
+     - 0
+     - SIGNOFF PASS, 30 passed, lock and record among them
+     - Release 1.2, Clean build of f4d22c4
+   * - dbab7df
+     - ECO trial (``eco/trial_inverter_pair.tcl``) on the base of f4d22c4, ``make eco-trial`` and its sign-off with ``--record``
+     - +10.1 (SS)
+     - 0.0
+     - +2.7 (FF)
+     - -
+     - 0
+     - SIGNOFF PASS, 30 passed; 4 nets rerouted, no spare buffer; ``frozen`` passed
+     - Metal-only ECO trial, Trial on the base of f4d22c4

@@ -16,21 +16,19 @@ from the point input through the lookup, the evaluator and snapper, and assembly
 stage. Spare groups are drawn in cyan and the metal revision pairs in yellow. It is drawn by `make picture`. The routed layout with its routing density is `runs/routed.png`, and the
 global-route congestion map is `runs/congestion.png`.
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
 Release 1.2 puts spare cells and a metal-programmable revision into the base, so a function fix can be made in metal
 alone after the base layers are built, and software can tell a metal revision from the base. It also mends six
-function faults at the resets, the offset, the BIST register, the BIST rerun and the latency credit, derates the macros' setup checks
-at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100. The layout at hand is the
-build of commit 53941af: its stages through detailed routing come from a clean clone of 6967dac with an empty build
-folder, and the routed repair and the last stage ran again at 81e6ebd and 53941af, each in a clean clone with the
-build folder before it copied in, since only their inputs changed. Its sign-off run gave **SIGNOFF FAIL** with 26 checks passed, `clocks` failing only on its stale pending row.
-The misses of the build of 6967dac are closed: the point input's hold, which stages added by the routed repair's port
-balance had caused, and the clock slew, which those stages and then three long port-stage wires of the clock tree
-stage had set and which a repeater beside each such pin now keeps within 60 ps at TT. One miss stays:
-hold at FF in bist mode misses by 2.6 ps on one macro pin, the read enable of `row_half[1]`'s high macro. Release
-1.2 is therefore **not signed off**, and signoff/pending lists what stays open (*Release 1.2 candidate*, Build of
-53941af, `runs/release_1_2.rst`).
+function faults at the resets, the offset, the BIST register, the BIST rerun and the latency credit, derates the
+macros' setup checks at the slow corner and names the reserved port bits exactly. ID still reads 0x7E550100.
+
+Release 1.2 is the commit that adds this text, and its stage inputs are those of commit f4d22c4. A clean clone of
+f4d22c4, built from an empty build folder by one `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in `func`,
+`bist` and `shift` at SS, TT and FF with 28 checks passed, and the project's own checks and the views' read-back
+passed. `signoff run --release` then gave SIGNOFF PASS on that database, 30 checks passed, the lock and the
+recorded figures among them (*Release 1.2*, Clean build of f4d22c4, `runs/release_1_2.rst`). The build took 2 hours
+53 minutes on this machine (15 cores, 48 GiB).
 
 Function, in commits 4831628 and ba9030c, with a bench check for each fault that fails before it (*Function faults
 mended in release 1.2*, `runs/function_faults.rst`):
@@ -52,60 +50,55 @@ Layout and sign-off settings:
 * the structure allowances name `point_data[60]` to `[63]`, `patch_data[246]` to `[255]` and `triangle_data[470]` to
   `[511]`, so no functional bit is waived;
 * the routed repair moves the farther half of the loads of a net of more than 16 loads, whose slew over 230 ps comes
-  mostly from the wire, behind a buffer of their own before it reroutes the design, since the reroute raised such
-  slews by up to 35%;
+  mostly from the wire, behind a buffer of their own before it reroutes the design;
 * the port balance sizes each new stage until its register's clock slew is within 60 ps at SS, measures every port
   register before adding stages, and hangs at most 16 stages on one level in a round. It runs in the clock tree
-  stage only: the routed repair measures the port registers and adds no stage, since a stage added there is timed on
-  a placement estimate until the reroute, which took up to 32 ps of hold from the point input's registers on such
-  stages (commit 81e6ebd);
+  stage only; the routed repair measures the port registers and adds no stage;
 * the last stage puts a repeater beside each register clock pin over 65 ps of clock slew at SS and routes only the
-  changed nets, since a port stage far from its register leaves a wire whose resistance sets the slew; and a hold
-  miss that no data cell or launching scan cell can take takes a slower variant of a clock cell above the launching
-  register that the capturing one does not share (commits c6dc8bb to 53941af);
+  changed nets. A hold miss that no data cell or launching scan cell can take takes a slower variant of a clock cell
+  above the launching register that the capturing one does not share, or else of the launching register itself; an
+  endpoint still below 0 ps gets a delay cell ahead of it (ahead of the collar mux for a macro pin), routed around
+  every other wire. In this build the register swaps closed every miss and no delay cell was needed;
 * the clock tree's gate balance runs until no gate moves, up to 20 rounds, and a gate that a move takes across its
-  target stays. With eight rounds the patch input's descriptor branch was left 33 ps late;
+  target stays;
 * the low byte of ID is the metal revision, 0 in the base, from tie-high and tie-low pairs beside the APB block
   (`rtl/metal_revision.sv`);
 * a spare stage (2_6_spares) places 78 spare groups FIRM and dont_touch before global placement (*Spare cells of
   release 1.2*, `runs/spares.rst`). `make check-spares` measures them and holds every spare unchanged;
 * the metal-only ECO stage, `make eco-NAME` (`flow/eco.mk`, `flow/scripts/metal_eco.tcl`), edits only connections
   and spare cells of the base's final database. Its trial, a spare inverter pair ahead of `offset_y[4]`
-  (`eco/trial_inverter_pair.tcl`), ran on the base of commit e8a3d51, where frozen, equiv, routing, drc, lvs and
-  slack passed (*Metal-only ECO trial*, `runs/eco_trial.rst`). The ECO configuration now plants its database faults in
-  the ECO's own database.
+  (`eco/trial_inverter_pair.tcl`, outside the build and CI), runs on the base of commit f4d22c4, where a whole
+  sign-off run of its configuration gave SIGNOFF PASS, `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` among
+  its 30 passed checks (*Metal-only ECO trial*, `runs/eco_trial.rst`).
 
-The build of 53941af against the targets, each from its sign-off run or, where named, the project's scripts and the
-flow's own reports on the same database. Figures that touch the macros rest on their typical-only views and are
-estimates.
+The clean build of f4d22c4 against the targets, each from its sign-off run or, where named, the project's scripts
+and the flow's own reports on the same database. Figures that touch the macros rest on their typical-only views and
+are estimates.
 
-| target | measured, build of 53941af | result |
+| target | measured, clean build of f4d22c4 | result |
 |---|---|---|
-| SIGNOFF PASS in func, bist and shift at SS, TT and FF | 26 checks passed; `slack` open on hold in bist at FF; `clocks` fails only on its pending row, whose miss is closed | missed |
-| setup at SS at least 0, hold at FF at least 0 in every mode | +10.1 ps; hold at FF +2.7 ps in func, +2.9 ps in shift, -2.6 ps in bist (1 endpoint, `row_half[1].memory/high_half/ren_in`) | hold missed in bist |
-| port skew within 47.15 ps | 36.8 ps at SS | met |
+| SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 28 checks passed, none open | met |
+| setup at SS at least 0, hold at FF at least 0 in every mode | +10.1 ps; hold at FF +2.7 ps in func and bist, +2.9 ps in shift | met |
+| port skew within 47.15 ps | 36.8 ps at SS (36.9 ps in shift) | met |
 | `clk` skew at most 60 ps at SS, mean insertion at most 312.7 ps | the sign-off run's skew figure 76.3 ps (one figure, no corner given), mean insertion 308.4 ps at SS | skew missed; insertion met |
 | clock slew at most 60 ps | 56.6 ps at TT | met |
 | IR drop at most 2.5% | 1.94% | met |
 | SLVT at most 35% | 0.7% (519 of 77,729 standard cells, the own check's count) | met |
 | own checks and the views' read-back | passed, `make bench-edge-units` among them (every run with one and with three units) | met |
-| overflow 0 at global route | 0 (build of 6967dac, whose global route this build keeps) | met |
-| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,725 (1,307 logic, 399 scan SI, 19 collar mux inputs) | 1,915 met; 1,500 missed |
+| overflow 0 at global route | 0 | met |
+| hold cells within 2% of 1.1 (1,915), and 1,500 | 1,725 (1,307 logic, 399 scan SI, 19 collar mux inputs; `make clock-trace`) | 1,915 met; 1,500 missed |
 | standard-cell area within 2% of 10,578 um2, spares apart | 10,645.5 um2 (+0.64%) | met |
 | spares within 20 um, 1 to 2% of the area | 18.9 um, 1.47% (156.9 um2), none changed | met |
 | wire length within 2% of 493,070 um | 499,647 um (+1.3%) | met |
-| power at TT within 2% of 189.34 mW | 190.91 mW (+0.8%), of it 8.01 mW in the clock network (9.23 mW in the build of 6967dac, 6.74 mW in that of 65174da) | met |
+| power at TT within 2% of 189.34 mW | 190.91 mW (+0.8%), of it 8.01 mW in the clock network | met |
 
 The function figures of this build's bench are those of release 1.2: throughput 0.9891, a BIST test of 2,579 cycles.
 
-Open: hold at FF in bist on `row_half[1]`'s high macro's read enable (-2.6 ps); the hold cells against 1,500; the
-sign-off skew figure, which rose from 62.1 to 76.3 ps once the routed repair stopped adding port stages and the
-repeaters made their registers later; the per-register port stages of the clock tree stage; `signoff run
---release`, which was not run since the sign-off run failed and the layout is not a clean build from an empty
-folder at one commit; the ECO trial on the new base, which has not run (its last run, on the base of 65174da, is in
-*Metal-only ECO trial*, `runs/eco_trial.rst`); the clock trace, which has not run on this build. The build of 6967dac,
-whose stages this build keeps through detailed routing, and its sign-off are in *Release 1.2 candidate*. A CI dry run
-of a8bf5fd with an empty HOME passed 5 of 5 in 21 minutes, beside the build.
+Open, and listed in signoff/pending: the hold cells, 1,725 against 1,500, of which the clock trace of this build
+counts 252 not needed at sign-off and 312 kept only by the routed repair's 10 ps margin; and the sign-off skew
+figure, 76.3 ps against 60 ps (the trace reads 81.0 ps over the `clk` registers at SS). Also open: the
+per-register port stages of the clock tree stage; the seven surviving mutants (`runs/mutants.rst`); DRC on a sample
+of the die's windows (the sign-off command's sampling); no LVS deck or antenna rules in the kit.
 
 ## Release 1.1
 
@@ -251,7 +244,7 @@ The required tools are `signoff` (the project's sign-off command), OpenROAD and 
 | `make own-checks` | the project's own checks: BIST and scan shift simulations on the netlist, four-state simulation, SLVT share, collar logic levels, the spare report (`make check-spares`) and the bench with one and three edge setup units (`make bench-edge-units`) |
 | `make hold-reroute` | hold slack at FF before and after the routed repair's reroute (`runs/hold_reroute.rst`) |
 | `make eco-trial` | the metal-only ECO stage with `eco/trial_inverter_pair.tcl` on the base's final database, into `build/eco/trial/` (outside `make signoff`); `signoff run signoff/tessellator_backend_eco_trial.toml` judges it, with the `[frozen]` table |
-| `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 2 hours from an empty build on 15 cores; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every stage from the checkout to GDS, the views and their read-back, `signoff run` and the own checks (about 3 hours from an empty build on 15 cores; outside CI); `SIGNOFF_FLAGS=--record` records the figures |
 | `signoff run signoff/tessellator_backend.toml --release` | the release bars on the built database, with nothing open and the recorded figures compared |
 | `signoff run signoff/tessellator_backend.toml --only lock,design,bench` | the bench on the RTL |
 
