@@ -40,7 +40,7 @@ file mkdir $::env(TRACE_OUT)
 set block [ord::get_db_block]
 
 proc is_hold_cell { instance } {
-  return [regexp {(^|/)hold\d+$} [$instance getName]]
+  return [regexp {(^|/)hold(_final_)?\d+$} [$instance getName]]
 }
 
 proc clock_input_of { instance } {

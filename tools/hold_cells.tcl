@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 proc passes { inst } {
   set master [[$inst getMaster] getName]
-  return [expr { [regexp {(^|/)hold\d+$} [$inst getName]] || [string match "BUF*" $master]
+  return [expr { [regexp {(^|/)hold(_final_)?\d+$} [$inst getName]] || [string match "BUF*" $master]
                  || [string match "HB*" $master] }]
 }
 
@@ -92,7 +92,7 @@ if { [info exists ::env(HOLD_LIST)] } {
   puts $listing "cell\tkind"
 }
 foreach inst [$block getInsts] {
-  if { ![regexp {(^|/)hold\d+$} [$inst getName]] } {
+  if { ![regexp {(^|/)hold(_final_)?\d+$} [$inst getName]] } {
     continue
   }
   set kind [endpoint_kind $inst]
