@@ -588,3 +588,12 @@ reason from a report, a review or a failing test: the metal revision (7632c6f) a
      - 0
      - SIGNOFF PASS, 30 passed; 4 nets rerouted, no spare buffer; ``frozen`` passed
      - Metal-only ECO trial, Trial on the base of f4d22c4
+   * - a8d8770
+     - CI dry run, ``bash .ci/run`` on a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 14 min
+     - Release 1.2, Clean build of f4d22c4
